@@ -84,8 +84,9 @@ set_input_delay {*}$core_outside -max 0 [get_ports {scan_mode scan_en}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_mode scan_en}]
 
 # Crossings from core_clk to hclk
-# Each path ends at a two-flop synchronizer (acknowledge, core reset) or at a result register that
-# loads at least two hclk cycles after the acknowledge launched with it. One core_clk period bounds it.
+# Each path ends at a two-flop synchronizer (acknowledge, core reset, the Gray-coded order count) or
+# at a result register that loads at least two hclk cycles after the acknowledge launched with it.
+# One core_clk period bounds it, which also keeps the skew across the Gray bits below one count step.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 # The synchronizers and the acknowledge handshake make the hold check meaningless here.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]

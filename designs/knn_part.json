@@ -4,9 +4,9 @@
   "inc": [],
   "clocks": [{"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": {"top": "knn_tb", "files": ["rtl/knn_ingress.v", "rtl/knn_dispatch.v", "rtl/knn_collect.v", "rtl/knn_regs.v", "rtl/knn_mbist_ctrl.v", "rtl/knn_top.v", "tb/knn_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40,
+  "bench": {"top": "knn_tb", "files": ["rtl/knn_ingress.v", "rtl/knn_dispatch.v", "rtl/knn_collect.v", "rtl/knn_regs.v", "rtl/knn_mbist_ctrl.v", "rtl/knn_order_count.v", "rtl/knn_top.v", "tb/knn_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40,
             "timescale": "1ns/1ps", "instance": "dut.u_part0",
-            "plusargs": ["+test=workload", "+test=latency", "+test=occupancy", "+test=bist", "+test=resets", "+test=backpressure", "+test=burst", "+test=rows", "+test=edge", "+test=column", "+test=registers"]},
+            "plusargs": ["+test=workload", "+test=latency", "+test=occupancy", "+test=bist", "+test=resets", "+test=backpressure", "+test=burst", "+test=rows", "+test=edge", "+test=column", "+test=registers", "+test=sweeps"]},
   "spec": "doc/spec.rst",
   "model": "model/knn_model.py",
   "macros": ["fakeram_256x64"],

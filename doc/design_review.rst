@@ -1,9 +1,11 @@
 Dimity-KNN design review
 ========================
 
-Before any RTL was written, the design was reviewed by engineers with no part
-in it, who worked concrete cases through it, and each row below is a fault
-that one of those cases showed.
+The plan was reviewed by working concrete cases through it, and each row
+below is a fault that one of those cases showed. Rows DR1 to DR11 were found
+before any RTL was written. Rows DR12 to DR16 come from a second reading of
+the plan against the first RTL, and each was checked on the design by the test
+named in its row.
 
 .. list-table::
    :header-rows: 1
@@ -69,3 +71,28 @@ that one of those cases showed.
      - high
      - A four-phase level handshake. START sets a request in the ``hclk`` domain, and BIST_BUSY is the request OR the synchronized acknowledge. The core domain raises the acknowledge after every partition's done has fallen and risen again, and the ``hclk`` domain captures the result while the acknowledge is high. A reset of either side returns the handshake to idle.
      - ``resets`` (a reset of each domain during a BIST run), ``bist``
+   * - DR12
+     - The SoC merges two sensors onto one row as they arrive, so row 5 gets azimuths 100, 2100, 101, 2101 and so on. A query at 110 with half-window 2 lands between 2109 and 2110, both outside the window, and the lane returns one point instead of five. Nothing asked for azimuth order or noticed its loss.
+     - medium
+     - Azimuth order within a revolution is a rule of the point port, and the SoC merges its sensors per row before sending. A step back of less than half a turn adds to ORDER_ERRORS. Ordered insertion in the block is not built.
+     - ``sweeps`` (interleaved sensors with ORDER records), ``registers``
+   * - DR13
+     - A row with 100 points a revolution keeps 2.4 revolutions in its 240 searched entries. The binary search for azimuth 2870 lands on a point one revolution old, and widening stays there, missing the current points. With one whole revolution stored, widening stopped at the ring's ends and missed the points across the seam.
+     - high
+     - The ring controller tracks revolutions and the lane searches only the newest one: at most two revolutions are searched, entries a turn old are stale, keys count from the newest azimuth, and a window across the seam is widened from both sides of the seam.
+     - ``sweeps`` (sparse rows of two to five revolutions, the worked example of the interface specification)
+   * - DR14
+     - With the BIST completion returned as a toggle, a core reset in mid-run clears the toggle to the value that the ``hclk`` side waits for, along with the fail bits, and 80 passes are reported for a run that never ended. An ``hresetn`` after a run makes the core see a new start.
+     - high
+     - Held by the four-phase handshake of DR11: a core reset drops the acknowledge and the run starts again while the request stands, and an ``hresetn`` drops the request without a start.
+     - ``resets`` (a fault injected and core resets in mid-run, the fault reported after the repeated run; ``hresetn`` after a completed run with the rings kept)
+   * - DR15
+     - BIST cleared the counts but not the heads. A border point written to its owner ring but flushed from the neighbor's halo queue leaves the two heads one apart, and from then on rows 7 and 8 report different slots for one point.
+     - medium
+     - A BIST run and a core reset clear every ring's point number with its count, so the first point accepted afterwards on each row is number 0 in both copies.
+     - ``bist`` (border points flushed by a START, then the first points on rows 7 and 8 read through both copies)
+   * - DR16
+     - A result named its point by the 8-bit slot alone. A query waiting in the queue while 17 more points are written to its full ring can return slot 16 for the oldest searched point or for the newest, 256 writes apart, and the user cannot tell which.
+     - medium
+     - Each ring numbers its points modulo 1024 and returns bits 9:8 as a lap field taken from the distance, which now saturates at 2\ :sup:`28`-1. The interface specification gives the history to keep (1024 points a row) and the limit (768 later points) within which a result names one point.
+     - ``burst`` (its point number run: a full ring written during waiting queries and held results, every beat matched to its point by number and distance)

@@ -194,6 +194,10 @@ endpoints that these exceptions cover.
      - ``core_clk``
      - ``u_regs/u_core_reset_sync`` first stage
      - 1000
+   * - ORDER_ERRORS count (16, Gray code)
+     - ``core_clk``
+     - ``u_regs/u_order_sync`` first stage
+     - 1000
    * - Fail bits (80) and dropped count (10)
      - ``core_clk``
      - ``u_regs`` registers ``fail`` and ``dropped``
@@ -204,7 +208,10 @@ input then adds at most one cycle of either clock to the handshake. The fail
 bits and the dropped count are launched no later than the acknowledge and
 held while it is high, and the bus side loads them at the earliest two
 ``hclk`` cycles (5000 ps) after the acknowledge reaches its synchronizer,
-which leaves 4000 ps of margin over the bound. If you add a path between the
+which leaves 4000 ps of margin over the bound. The order count changes by one
+step a ``core_clk`` cycle in Gray code, so only one of its bits moves at each
+edge, and the 1000 ps bound keeps the skew between its bits below one step. If
+you add a path between the
 two clocks, it falls under the same bound, so it must be a crossing of the
 same kind.
 
@@ -230,7 +237,7 @@ inside share.
      - ``core_clk``
      - 600 / -10
      -
-   * - ``pw_ready``, ``pq_ready``, ``pr_valid``, ``pr_data``, ``pr_last``, ``mbist_done``, ``mbist_fail``
+   * - ``pw_ready``, ``pq_ready``, ``pr_valid``, ``pr_data``, ``pr_last``, ``mbist_done``, ``mbist_fail``, ``order_error``
      - ``core_clk``
      -
      - 700 / -55

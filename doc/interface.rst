@@ -192,12 +192,15 @@ Result format
    * - Bits
      - Field
      - Meaning
-   * - 29:0
+   * - 27:0
      - distance
-     - Squared Euclidean distance, saturated at 2\ :sup:`30`-1
+     - Squared Euclidean distance, saturated at 2\ :sup:`28`-1
+   * - 29:28
+     - lap
+     - Bits 9:8 of the point number (see `Point numbers`_)
    * - 37:30
      - slot
-     - SRAM address of the point in its ring
+     - SRAM address of the point in its ring, bits 7:0 of the point number
    * - 39:38
      - row_offset
      - 0: row-1, 1: the query row, 2: row+1, 3: no neighbor
@@ -205,7 +208,7 @@ Result format
      - tag
      - The query's tag
 
-A no-neighbor beat has row_offset 3 and zero slot and distance, with
+A no-neighbor beat has row_offset 3 and zero slot, lap and distance, with
 ``res_last`` high.
 
 Query results
@@ -214,7 +217,7 @@ Query results
 Every accepted query ends with exactly one beat with ``res_last`` high. A
 query returns its min(k, 8) nearest candidates, or all of them if there are
 fewer, in ascending order of the key {distance, row_offset, slot}, so ties are
-broken first by row and then by slot. A query with no candidate, or with k of
+broken first by row and then by slot. The lap bits take no part in the order. A query with no candidate, or with k of
 0, returns one no-neighbor beat. The beats of one query are consecutive at the
 port and never interleave with another query's. The order of different
 queries' streams is free: streams from one partition can leave in any order,
@@ -226,31 +229,60 @@ Candidates of a lane
 ~~~~~~~~~~~~~~~~~~~~
 
 A query on row r searches rows r-1, r and r+1 in three lanes. A lane's ring
-holds its row's points in arrival order. When the lane starts it takes a
-snapshot of the ring's head and count, and searches the newest n = min(count,
-240) entries, indexed i = 0 (oldest) to n-1 (newest) at slot
-(head - n + i) mod 256.
+holds its row's points in arrival order, and a point whose azimuth is lower
+than its predecessor's starts a new revolution of the row (see `Point
+order`_). When the lane starts it takes a snapshot of the ring and searches
+its newest n entries, indexed i = 0 (oldest) to n-1 (newest) at slot
+(head - n + i) mod 256. n is the smallest of the ring's count, 240, and the
+number of points written since the previous revolution started, so the
+searched entries hold at most two revolutions. The newest revolution runs from
+index f to n-1 (f is 0 when every searched entry is in one revolution), and
+N is the azimuth of entry n-1.
 
-* ``before(a, q)`` is true when (a - q) mod 4096, read as a signed 12-bit
-  number, is negative. Results are specified only where ``before`` is true
-  for a leading run of the searched entries and false for all after it. A
-  writer that keeps each row in azimuth order within less than half a turn,
-  and queries whose azimuth half a turn away lies outside that span, meet
-  this.
-* The lane binary-searches for p, the smallest index whose azimuth is not
-  ``before`` the query's (p = n if there is none). The search always takes
-  eight steps.
-* From p the lane widens outward, reading one entry a step and alternating
-  right (p, p+1, ...) and left (p-1, p-2, ...), starting on the right. A side
-  stops at the end of the searched entries, or at the first entry whose
-  modular azimuth distance ``|(a - q) mod 4096|`` (signed, as above) exceeds
-  half_window. That entry is not a candidate. When one side has stopped, every
-  step goes to the other.
-* Each entry inside the window is a candidate. The lane stops when both sides
-  have stopped or when it has found max_points candidates.
+* Entry i is stale when i < f and its azimuth is at most N. A stale entry lies
+  a whole turn or more behind the newest point and is never a candidate. The
+  stale entries are indices 0 to s-1 for some s.
+* The key of an azimuth a is (a - N - 1) mod 4096, the angle from just past
+  the newest point. From index s to n-1 the keys never fall, so these entries
+  form one turn in azimuth order, with the seam between entry n-1 and entry s.
+* The query has azimuth q, key kq = (q - N - 1) mod 4096 and half-window w. An
+  entry is in the window when its modular azimuth distance to q, (a - q) mod
+  4096 read as a signed 12-bit number, is at most w in magnitude. The window
+  covers the seam when w is at least 2048, kq + w is at least 4095, or kq is
+  at most w.
+
+The lane binary-searches for p, the smallest index that is not stale and,
+unless the window covers the seam, has a key of at least kq (p = n if there is
+none). With the seam covered, p is therefore s. The search always takes eight
+steps.
+
+From there the lane widens, reading one entry a step and alternating right and
+left, starting on the right:
+
+* Without the seam, the right side reads p, p+1, ... up to n-1, and the left
+  side reads p-1, p-2, ... down to 0.
+* With the seam covered, the right side reads p, p+1, ... and the left side
+  n-1, n-2, ..., so the widening starts at both sides of the seam. Both sides
+  stop once every entry from p to n-1 has been read.
+
+A side also stops at the first entry it reads that is stale or outside the
+window, and that entry is not a candidate. When one side has stopped, every
+step goes to the other. Every other entry read is a candidate. The lane stops
+when both sides have stopped or when it has found max_points candidates.
+
+For example, a row with 100 points a revolution, 41 azimuth steps apart, has
+points at azimuth 41 (j mod 100) for j = 0 to 239. The lane searches j = 100
+to 239 (n = 140, f = 100, N = 1599). Entries j = 100 to 139 are stale, so the
+live entries are the 100 newest points, one turn from azimuth 1640 round to
+1599. A query at azimuth 2870 finds point 170 and widens around it, and a
+query at azimuth 1590 with w = 100 covers the seam and reads points 140,
+239, 141, 238 and so on.
+
+Note that with the seam covered and max_points reached, the candidates are
+those nearest the seam rather than those nearest q.
 
 Distance is dx\ :sup:`2` + dy\ :sup:`2` + dz\ :sup:`2` with each difference
-taken on 17 bits, saturated at 2\ :sup:`30`-1.
+taken on 17 bits, saturated at 2\ :sup:`28`-1.
 
 Rings and rows
 ~~~~~~~~~~~~~~
@@ -265,6 +297,45 @@ nothing in row 64.
 A ring holds 256 points. A write goes to the slot at the head, moves the head
 on by one and raises the count up to 256, so the 257th point of a row
 overwrites the oldest.
+
+Point order
+~~~~~~~~~~~
+
+The search relies on each row arriving in sweep order. Within a revolution
+the azimuths of a row's points must not fall, and the row's next revolution
+starts with a lower azimuth than the last point of the one before. Points may
+repeat an azimuth. When the SoC merges several sensors onto the range image,
+it must merge each row into this order before the points reach ``pt_data``,
+because the block keeps the arrival order.
+
+A row sent out of order (two sensors interleaved, for example) is read as many
+short revolutions, and queries on it miss points. The block counts the steps
+that look like disorder: a point whose azimuth is 1 to 2047 below its
+predecessor's in the same row adds 1 to ORDER_ERRORS, because its step back is
+shorter than the step forward round the turn. A new revolution after a point
+at 2048 or more steps back further and is not counted. Note that a row whose
+points in one revolution lie within less than half a turn is counted once a
+revolution, because its points cannot tell a new revolution from a step back.
+Each row is checked in its owner ring only. ORDER_ERRORS includes a point at
+most 6 ``hclk`` cycles after the point's write has landed.
+
+Point numbers
+~~~~~~~~~~~~~
+
+Each ring numbers the points written to it, modulo 1024. Bits 7:0 of the
+number are the slot, and bits 9:8 are returned in the result's lap field.
+After a core reset and after every BIST run the numbers restart at 0 in every
+ring, so the first point accepted afterwards on each row is number 0 in its
+owner ring and in its halo copy. Points dropped by a BIST start get no number.
+
+A slot alone does not name a point, because the ring can be written again
+between the lane's snapshot and the result. To find a result's point, keep the
+newest 1024 points of each row with their numbers. The point is the newest
+point of the row, accepted before the result beat, whose number has the
+result's lap and slot. This holds while fewer than 768 points of the row are
+accepted from the query's acceptance to the result beat. The 1024 numbers cover
+the 240 searched entries, the points accepted but not yet written when the
+query was accepted (fewer than 16), and those 768.
 
 Throughput and query order
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -307,7 +378,7 @@ Requests that meet
    * - ``hresetn`` alone
      - See `Resets`_.
    * - An AHB access while the core domain is in reset
-     - Served with no wait state and OKAY. Core-domain status reads as it stood before the reset, except STATUS.CORE_RESET.
+     - Served with no wait state and OKAY. Core-domain status reads as it stood before the reset, except STATUS.CORE_RESET, and ORDER_ERRORS, which falls to 0 within 6 ``hclk`` cycles of the core domain entering reset.
 
 Registers
 ---------
@@ -349,6 +420,11 @@ write.
      - RO
      - 0
      - 15:0: queries dropped by the last BIST start, saturating
+   * - 0x014
+     - ORDER_ERRORS
+     - RO
+     - 0
+     - 15:0: points that stepped back in azimuth within their row (see `Point order`_), saturating. Cleared by a core reset and by every BIST run, not by ``hresetn``. A read in the 6 ``hclk`` cycles after a clear can return a mix of the old count's bits and 0
    * - 0x020
      - FAIL0
      - RO
@@ -393,8 +469,8 @@ When the start reaches the core domain:
   yet) is closed by one no-neighbor beat with ``res_last``, which waits for
   ``res_ready`` like any beat. The run does not wait for it.
 
-At the end every ring's head and count are 0, so the first queries afterwards return
-no-neighbor beats.
+At the end every ring is empty and its point numbers restart at 0, and
+ORDER_ERRORS is 0, so the first queries afterwards return no-neighbor beats.
 
 Resets
 ------
@@ -407,10 +483,10 @@ Resets
      - Effect
    * - ``core_rst_n``
      - 8 ``core_clk`` cycles
-     - The core domain is in reset from the second rising ``core_clk`` edge after ``core_rst_n`` falls until the second edge after it rises. From that edge ``pt_ready``, ``qry_ready`` and ``res_valid`` are low. Beats that transfer in the first two cycles are lost. Every ring is emptied (head and count 0), every query and result is lost, and the partitions follow one cycle later. A BIST run in progress, or started by a START while the core domain is in reset, runs from the start once the core domain leaves reset, and BIST_BUSY stays 1.
+     - The core domain is in reset from the second rising ``core_clk`` edge after ``core_rst_n`` falls until the second edge after it rises. From that edge ``pt_ready``, ``qry_ready`` and ``res_valid`` are low. Beats that transfer in the first two cycles are lost. Every ring is emptied and its point numbers restart at 0, ORDER_ERRORS returns to 0, every query and result is lost, and the partitions follow one cycle later. A BIST run in progress, or started by a START while the core domain is in reset, runs from the start once the core domain leaves reset, and BIST_BUSY stays 1.
    * - ``hresetn``
      - 2 ``hclk`` cycles
-     - Every register returns to its reset value. The core domain runs on. A BIST run in progress runs to its end and clears the rings, but its result is not reported. The first transfer after ``hresetn`` rises is served. A START during a run that an ``hresetn`` left behind starts it again.
+     - Every register returns to its reset value, except ORDER_ERRORS, which shows the core domain's count again within 6 ``hclk`` cycles. The core domain runs on. A BIST run in progress runs to its end and clears the rings, but its result is not reported. The first transfer after ``hresetn`` rises is served. A START during a run that an ``hresetn`` left behind starts it again.
    * - Both together
      - The longer of the two
      - Both effects. The first START after the release runs normally.
@@ -476,6 +552,10 @@ into a flip-flop and every output comes from one.
      - out
      - 10
      - Sticky fail bit per ring, valid while ``mbist_done`` is high
+   * - ``order_error``
+     - out
+     - 1
+     - One-cycle pulse for each write to rings 1 to 8 that steps back in azimuth (see `Point order`_)
    * - ``scan_mode``, ``scan_en``
      - in
      - 1, 1

@@ -83,6 +83,9 @@ Top level
    * - ``knn_mbist_ctrl``
      - both
      - Starts the BIST engines of all partitions, gathers ``mbist_done`` and the 80 fail bits, and passes the result to ``knn_regs`` (see `Starting a BIST run`_).
+   * - ``knn_order_count``
+     - ``core_clk``
+     - Counts the partitions' ``order_error`` flags for ORDER_ERRORS and passes the count to ``knn_regs`` in Gray code.
    * - ``knn_clock_mux``
      - clock root
      - One at each clock root, selecting ``scan_clk`` while ``scan_mode`` is high.
@@ -99,7 +102,7 @@ Partition
    * - Unit
      - Function
    * - ``knn_ring_ctrl``
-     - Keeps a head pointer and a fill count for each of the ten rings (halo ring 0, own rows in rings 1 to 8, halo ring 9), queues writes and applies the rules in `Rings and snapshots`_.
+     - Keeps a 10-bit point number, a fill count and the revolution state for each of the ten rings (halo ring 0, own rows in rings 1 to 8, halo ring 9), queues writes and applies the rules in `Rings and snapshots`_. Flags steps back in azimuth on rings 1 to 8.
    * - ``knn_bank_arb``
      - Grants the single port of each ring once a cycle (see `Bank arbitration`_).
    * - ``knn_xbar``
@@ -214,10 +217,27 @@ Rings and snapshots
 -------------------
 
 A ring holds its row's points in arrival order. The head is the slot of the
-next write, and the count is the number of valid entries, up to 256.
+next write, and the count is the number of valid entries, up to 256. The head
+is the low byte of a 10-bit point number, whose top two bits go out with every
+result as the lap field, so that you can tell a point from the one written 256
+writes earlier in the same slot.
 
-When a lane starts, it copies the ring's head and count and searches at most
-the newest 240 entries of that copy. The 16 slots after the searched entries
+A sparse row (a row aimed above the horizon, for example) can hold several
+revolutions in its 256 slots. For each ring, ``knn_ring_ctrl`` keeps the
+azimuth of the newest point, the length of the current revolution and the
+number of points since the previous revolution started. A point with a lower
+azimuth than its predecessor starts a revolution. From these it registers the
+number of entries to search (never more than two revolutions) and the index
+where the newest revolution starts. A lane that reads an entry of the older
+revolution at or below the newest azimuth treats it as stale, a turn or more
+old. The window may reach across the seam, the place where the newest point
+meets the oldest live one in azimuth. The lane then searches for the oldest
+live entry instead of the query azimuth and widens from both sides of the
+seam, so no point in the window is lost. The stale compare runs beside the
+window compare in the second cycle of the search step.
+
+When a lane starts, it copies the ring's head, count and revolution state and
+searches at most the newest 240 entries of that copy. The 16 slots after the searched entries
 are the oldest in the ring. The next 16 writes land there and do not touch
 an entry under search. Writes can therefore continue during a search, and the
 lane still sees the ring as it was at its snapshot.

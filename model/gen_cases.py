@@ -184,6 +184,12 @@ class CaseWriter:
     def gap(self, cycles):
         self.add(km.OP_GAP, cycles)
 
+    def order(self, expected):
+        if self.model.order_errors != expected:
+            raise SystemExit("%s: the model counts %d order errors, the scene %d"
+                             % (self.name, self.model.order_errors, expected))
+        self.add(km.OP_ORDER, expected)
+
     def mark(self, number):
         self.add(km.OP_MARK, number)
         if number in self.closing:
@@ -264,13 +270,13 @@ def make_edge(directory):
     for row in (11, 12, 13):
         for number in range(6):
             scene.append(row, 2000 + 5 * number + row - 12, scene.extreme())
-    near_limit = (32767, 1, 0)
+    near_limit = (16383, 1, 0)
     for a in range(0, 256):
-        rest = (1 << 30) - 2 - 32767 * 32767 - a * a
+        rest = km.DISTANCE_MAX - 1 - 16383 * 16383 - a * a
         if rest >= 0 and int(rest ** 0.5) ** 2 == rest:
-            near_limit = (32767, a, int(rest ** 0.5))
+            near_limit = (16383, a, int(rest ** 0.5))
             break
-    assert sum(value * value for value in near_limit) == (1 << 30) - 2
+    assert sum(value * value for value in near_limit) == km.DISTANCE_MAX - 1
     scene.append(12, 2040, near_limit)
     scene.append(12, 2042, (-32768, 0, 0))
     scene.append(12, 2044, (0, 32767, 32767))
@@ -342,13 +348,15 @@ def make_edge(directory):
             crossing = azimuth
     assert crossing is not None
 
-    writer.note("search start at the first and past the last entry")
+    writer.note("search start before the oldest entry and just past the newest")
     first = scene.point(20, 0)
     last = scene.point(20, len(scene.rows[20]) - 1)
     result = writer.query(first.x, first.y, first.z, first.azimuth - 10, 20, half_window=30)
-    assert result.lanes[1].start == 0 and result.lanes[1].candidates
+    lane = result.lanes[1]
+    assert lane.start == 0 and not lane.seam and lane.candidates
     result = writer.query(last.x, last.y, last.z, last.azimuth + 10, 20, half_window=30)
-    assert result.lanes[1].start == result.lanes[1].searched and result.lanes[1].candidates
+    lane = result.lanes[1]
+    assert lane.seam and lane.start == 0 and lane.searched - 1 in [entry[0] for entry in lane.candidates]
 
     writer.note("half windows of half a turn and more")
     for half_window, max_points in ((2047, 5), (2048, 5), (4095, 63), (4095, 7)):
@@ -367,7 +375,7 @@ def make_edge(directory):
     writer.note("saturated distances")
     result = writer.query(0, 0, 0, 2020, 12, half_window=30)
     distances = [key[0] for key in sorted(result.keys)]
-    assert distances[0] == (1 << 30) - 2 and distances.count(km.DISTANCE_MAX) >= 8
+    assert distances[0] == km.DISTANCE_MAX - 1 and distances.count(km.DISTANCE_MAX) >= 8
     writer.query(-32768, -32768, -32768, 2010, 12, half_window=40)
     writer.query(32767, 32767, 32767, 2010, 12, half_window=40, k=5)
     writer.query(0, 0, 0, 2020, 11, half_window=40)
@@ -736,6 +744,309 @@ def make_resets(directory):
     return writer.finish(directory)
 
 
+# Rows in several revolutions
+class SweepRows:
+    def __init__(self, seed):
+        self.scene = Scene(seed)
+        self.random = self.scene.random
+        self.points = {}
+        self.revolutions = {}
+
+    # Move each revolution a little, so a stale point is never an exact copy
+    def extend(self, row, azimuths):
+        points = self.points.setdefault(row, [])
+        added = []
+        for azimuth in azimuths:
+            azimuth %= km.AZIMUTH_STEPS
+            if points and azimuth < points[-1].azimuth:
+                self.revolutions[row] += 1
+            revolution = self.revolutions.setdefault(row, 0)
+            x, y, z = self.scene.position(row, azimuth)
+            point = km.Point(clamp16(x + 9 * revolution), clamp16(y - 4 * revolution), z, azimuth, row,
+                             self.random.randrange(16))
+            points.append(point)
+            added.append(point)
+        return added
+
+    def steps(self, start, low, high, count):
+        azimuths = [start]
+        for _ in range(count - 1):
+            azimuths.append(azimuths[-1] + self.random.randint(low, high))
+        return azimuths
+
+    def spread(self, counts, low=0, high=km.AZIMUTH_STEPS):
+        azimuths = []
+        for count, taken in counts:
+            width = (high - low) // count
+            turn = [low + width * number + self.random.randrange(width) for number in range(count)]
+            azimuths += turn[:taken]
+        return azimuths
+
+    def newest(self, row):
+        return self.points[row][-1]
+
+    def number(self, row, number):
+        return self.points[row][number]
+
+
+# Merge rows into one stream, each row in its own order
+def interleave(batches):
+    order = []
+    for batch in batches:
+        for number, point in enumerate(batch):
+            order.append(((number + 0.5) / len(batch), point.row, number, point))
+    order.sort(key=lambda item: item[:3])
+    return [item[3] for item in order]
+
+
+def lane_numbers(lane):
+    return [entry[4] for entry in lane.candidates]
+
+
+# Revolutions, stale entries, the seam and point numbers
+def make_sweeps(directory):
+    writer = CaseWriter("sweeps", [
+        "Rows holding several revolutions: stale entries, windows over the seam from both sides,",
+        "full windows, max_points in seam mode, point numbers past 256 and 1024, rows out of order.",
+        "ORDER records check ORDER_ERRORS. Every query is checked."])
+    rows = SweepRows(1017)
+    covered = {"seam": 0, "seam_cut": 0, "stale": 0, "adjacent_seam": 0, "full": 0, "laps": set()}
+
+    def query(row, azimuth, position, offset=(0, 0, 0), half_window=WINDOW_32, max_points=63, k=4):
+        result = writer.query(position.x + offset[0], position.y + offset[1], position.z + offset[2],
+                              azimuth, row, half_window=half_window, max_points=max_points, k=k)
+        for lane in result.lanes:
+            covered["seam"] += lane.seam
+            covered["stale"] += lane.live > 0
+            covered["adjacent_seam"] += lane.seam and lane.row_offset != 1
+            covered["seam_cut"] += lane.seam and len(lane.candidates) == max_points > 0
+            covered["full"] += half_window >= km.HALF_TURN and lane.searched > 0
+        covered["laps"].update(km.field_bits(data, 28, 2) for data, _ in result.beats
+                               if km.field_bits(data, 38, 2) != km.NO_NEIGHBOR)
+        return result
+
+    def around(row, azimuth, **options):
+        point = min(rows.points[row][-240:], key=lambda entry: abs(km.azimuth_offset(entry.azimuth, azimuth)))
+        return query(row, azimuth, point, offset=(3, -2, 1), **options)
+
+    writer.note("order count at the start")
+    writer.order(0)
+
+    # Worked example: 100 points a revolution, 41 steps apart
+    worked = rows.extend(8, [41 * (number % 100) for number in range(240)])
+    beside = rows.extend(7, [30 + 68 * (number % 60) for number in range(130)])
+    after = rows.extend(9, rows.steps(2000, 40, 77, 100))
+    single = rows.extend(6, [3000])
+
+    # Row 3 sets the seam limits apart at max_points = 1. Row 4 steps back
+    # by 2 in every third point, so its last stale entry lies in a window.
+    limits = rows.extend(3, [100, 200, 304, 309, 500, 3000, 100, 200, 299, 302])
+    jitter = rows.extend(4, [azimuth for base in range(50, 530, 40) for azimuth in (base, base + 4, base + 2)]
+                         + [496])
+
+    # Sparse rows of two to five revolutions
+    sparse = [rows.extend(0, rows.spread([(16, 16)] * 3 + [(16, 9)])),
+              rows.extend(1, rows.spread([(12, 12), (10, 10), (14, 14), (11, 11), (12, 6)])),
+              rows.extend(2, [azimuth for turn in (24, 24, 5) for azimuth in
+                              [170 * number + 37 for number in range(24)][:turn]])]
+
+    # Dense rows across azimuth 0, one with repeated azimuths
+    dense = [rows.extend(21, rows.steps(3700, 1, 4, 250)),
+             rows.extend(20, rows.steps(3950, 2, 5, 80)),
+             rows.extend(22, rows.steps(4010, 0, 2, 40) + [4095, 4095, 0, 0, 0, 1, 1]
+                         + rows.steps(2, 0, 2, 50))]
+
+    # Sector rows: a step back of 2047 counts, one of 2048 does not
+    sector = rows.extend(30, rows.spread([(12, 12)] * 3 + [(12, 6)], 1000, 1800))
+    wrapping = rows.extend(32, rows.steps(3960, 2, 4, 60))
+    counted = rows.extend(62, [53, 300, 700, 1100, 1500, 1800, 2100] * 3 + [53, 300])
+    uncounted = rows.extend(61, [0, 400, 800, 1200, 1600, 2048] * 3 + [0, 400])
+
+    # Numbers past 256 and 1024 on row 63
+    laps = rows.steps(1500, 14, 26, 1040)
+    writer.note("points, first part")
+    writer.load(interleave([worked, beside, after, single, limits, jitter] + sparse + dense
+                           + [sector, wrapping, counted, uncounted, rows.extend(63, laps[:300])]))
+    writer.settle()
+    writer.order(3 + 3 + 12)
+
+    writer.note("worked example on row 8")
+    result = query(8, 2870, worked[170])
+    lane = result.lanes[1]
+    assert (lane.searched, lane.newest, lane.newest_azimuth, lane.live) == (140, 100, 1599, 40)
+    assert lane.start == 70 and lane_numbers(lane)[0] == 170
+    result = query(8, 1590, worked[239], half_window=100, k=8)
+    lane = result.lanes[1]
+    assert lane.seam and lane.start == 40 and lane_numbers(lane)[:4] == [140, 239, 141, 238]
+    result = query(8, 1590, worked[239], half_window=100, max_points=3)
+    assert lane_numbers(result.lanes[1]) == [140, 239, 141]
+    result = query(8, 1640, worked[140])
+    lane = result.lanes[1]
+    assert not lane.seam and lane.reads[:2] == [(40, True), (39, False)]
+    result = query(8, 1619, worked[239], half_window=25)
+    assert result.lanes[1].seam and lane_numbers(result.lanes[1]) == [140, 239]
+    result = query(8, 1575, worked[238], half_window=19)
+    assert not result.lanes[1].seam and lane_numbers(result.lanes[1]) == [238]
+    result = query(8, 4080, worked[199], half_window=60, k=8)
+    assert not result.lanes[1].seam and sorted(lane_numbers(result.lanes[1])) == [199, 200, 201]
+
+    writer.note("seam limits: kq = w and kq + w = 4095")
+    for half_window, seam in ((1269, False), (1270, True)):
+        result = query(8, 2870, worked[170], half_window=half_window, max_points=12)
+        assert result.lanes[1].seam == seam
+    for half_window, seam in ((8, False), (9, True)):
+        result = query(8, 1590, worked[239], half_window=half_window)
+        assert result.lanes[1].seam == seam
+
+    writer.note("full windows on row 8")
+    result = query(8, 3403, worked[183], half_window=2048, k=8)
+    assert len(result.lanes[1].candidates) == 63 and 183 not in lane_numbers(result.lanes[1])
+    query(8, 2870, worked[170], half_window=4095, max_points=20, k=8)
+    query(8, 300, worked[207], half_window=3000, max_points=63, k=3)
+
+    writer.note("row 7 beside the worked example")
+    newest = rows.newest(7).azimuth
+    result = around(7, newest + 18, half_window=40)
+    assert result.lanes[1].seam and not result.lanes[2].seam
+    result = around(7, 1604, half_window=50)
+    assert result.lanes[2].seam and not result.lanes[1].seam
+    result = around(7, 1610, half_window=300, max_points=4, k=8)
+    assert result.lanes[2].seam and lane_numbers(result.lanes[2]) == [140, 239, 141, 238]
+    around(7, 2500)
+    around(7, 60, half_window=100)
+
+    writer.note("row 9")
+    newest = rows.newest(9).azimuth
+    around(9, newest - 10, half_window=40)
+    around(9, newest + 30, half_window=40)
+    around(9, 3000, half_window=50)
+    around(9, 4090, half_window=60)
+
+    writer.note("row 6 holds a single point")
+    for azimuth, half_window in ((3000, 0), (3010, 13), (2990, 13), (2980, 13), (1000, 2048)):
+        result = query(6, azimuth, single[0], offset=(1, 1, 1), half_window=half_window)
+    assert lane_numbers(result.lanes[1]) == [0]
+
+    writer.note("seam limits at max_points = 1 on row 3")
+    for azimuth, seam, taken in ((308, True, 304), (309, False, 309), (297, True, 302), (296, False, 299)):
+        result = query(3, azimuth, limits[-1], half_window=5, max_points=1)
+        lane = result.lanes[1]
+        assert lane.seam == seam and [km.word_azimuth(entry[2]) for entry in lane.candidates] == [taken]
+    around(3, 3000, half_window=40, k=8)
+
+    writer.note("a stale entry inside the window on row 4")
+    result = query(4, 493, jitter[-2], half_window=2)
+    lane = result.lanes[1]
+    assert not lane.seam and lane_numbers(lane) == [35] and lane.reads[-1] == (2, False)
+    around(4, 470, half_window=30, k=8)
+    around(4, 100, half_window=2048, k=8)
+
+    writer.note("sparse rows 0, 1 and 2")
+    for row in (0, 1, 2):
+        newest = rows.newest(row).azimuth
+        for shift, half_window, max_points in ((-30, 300, 63), (40, 300, 63), (2048, 300, 63),
+                                               (1500, 1000, 63), (100, 1500, 3), (0, 2048, 63),
+                                               (700, 4095, 10)):
+            result = around(row, newest + shift, half_window=half_window, max_points=max_points)
+            lane = result.lanes[1]
+            if shift == 2048:
+                assert not lane.seam
+            if max_points == 3:
+                assert lane.seam and len(lane.candidates) == 3
+        assert result.lanes[1].live > 0
+
+    writer.note("dense rows across azimuth 0")
+    lane = around(21, 4090).lanes[1]
+    assert lane.searched == 240 and lane.live == 0 and lane.newest > 0
+    for row in (21, 20, 22):
+        newest = rows.newest(row).azimuth
+        for azimuth, half_window in ((4090, 13), (3, 13), (0, 40), (newest + 5, 13), (newest - 60, 13),
+                                     (newest - 30, 40)):
+            around(row, azimuth, half_window=half_window)
+    result = around(22, 0, half_window=0, k=8)
+    assert sum(1 for key in result.keys if key[1] == 1) == 3
+    around(22, 4095, half_window=1, max_points=4, k=8)
+
+    writer.note("sector rows and a row wrapping past 0")
+    newest = rows.newest(30).azimuth
+    around(30, newest + 20, half_window=40)
+    around(30, 1200, half_window=30)
+    around(32, 2, half_window=20)
+    around(32, rows.newest(32).azimuth + 3, half_window=20)
+    around(62, 2100, half_window=60)
+    around(62, 60, half_window=60)
+    around(61, 2048, half_window=60)
+
+    writer.note("row 63 at 300 points")
+    for number in (90, 200, 270, 299):
+        point = rows.number(63, number)
+        query(63, point.azimuth, point, offset=(0, 2, 0), k=3)
+    point = rows.number(63, 260)
+    query(62, point.azimuth, point, half_window=40, k=3)
+    writer.drain()
+
+    # Two sensors merged in the wrong order, and more of row 63
+    writer.note("points, second part")
+    merged = rows.extend(31, [azimuth for number in range(20) for azimuth in (100 + number, 2100 + number)])
+    writer.load(interleave([merged, rows.extend(63, laps[300:560])]))
+    writer.settle()
+    writer.order(3 + 3 + 12 + 19)
+
+    writer.note("row 31 interleaved")
+    result = query(31, 110, merged[20], half_window=2, k=8)
+    assert not result.lanes[1].candidates
+    result = query(31, 2119, merged[39], half_window=2)
+    assert lane_numbers(result.lanes[1]) == [39]
+    result = query(31, 110, merged[20], half_window=2048, k=8)
+    assert sorted(lane_numbers(result.lanes[1])) == [38, 39]
+    query(30, 110, merged[20], half_window=20)
+    query(32, 110, merged[20], half_window=20)
+
+    writer.note("row 63 at 560 points")
+    for number in (330, 420, 500, 540, 559):
+        point = rows.number(63, number)
+        query(63, point.azimuth, point, offset=(2, 0, 0), k=3)
+    point = rows.number(63, 515)
+    query(62, point.azimuth, point, half_window=40, k=3)
+    query(63, point.azimuth, point, half_window=2048, max_points=63, k=8)
+    writer.drain()
+
+    writer.note("points, third part")
+    writer.load(interleave([rows.extend(30, rows.spread([(12, 12)], 1000, 1800)),
+                            rows.extend(63, laps[560:800])]))
+    writer.settle()
+    writer.order(3 + 3 + 12 + 19 + 1)
+
+    writer.note("row 63 at 800 points")
+    for number in (600, 700, 760, 799):
+        point = rows.number(63, number)
+        query(63, point.azimuth, point, offset=(-1, 1, 0), k=3)
+    point = rows.number(63, 780)
+    query(62, point.azimuth, point, half_window=40, k=3)
+    around(30, rows.newest(30).azimuth - 5, half_window=60)
+    writer.drain()
+
+    writer.note("points, last part")
+    writer.load(rows.extend(63, laps[800:]))
+    writer.settle()
+    writer.order(3 + 3 + 12 + 19 + 1)
+
+    writer.note("row 63 past 1024 points")
+    for number in (810, 900, 1000, 1023, 1030, 1039):
+        point = rows.number(63, number)
+        query(63, point.azimuth, point, offset=(0, 0, 2), k=3)
+    point = rows.number(63, 1024)
+    query(63, point.azimuth, point, half_window=300, max_points=40, k=8)
+    writer.drain()
+
+    print("  covered: %d seam lanes (%d beside the query row, %d cut by max_points), %d lanes with stale "
+          "entries, %d full-window lanes, laps %s"
+          % (covered["seam"], covered["adjacent_seam"], covered["seam_cut"], covered["stale"],
+             covered["full"], sorted(covered["laps"])))
+    assert covered["laps"] == {0, 1, 2, 3} and covered["seam_cut"] and covered["adjacent_seam"]
+    return writer.finish(directory)
+
+
 CASES = [
     ("edge", make_edge),
     ("rows", make_rows),
@@ -747,6 +1058,7 @@ CASES = [
     ("burst", make_burst),
     ("bist", make_bist),
     ("resets", make_resets),
+    ("sweeps", make_sweeps),
 ]
 
 

@@ -15,8 +15,11 @@ SEARCH_DEPTH = 240
 SEARCH_STEPS = 8
 HELD_WRITE_LIMIT = RING_DEPTH - SEARCH_DEPTH
 AZIMUTH_STEPS = 4096
+HALF_TURN = AZIMUTH_STEPS // 2
+NUMBER_MODULO = 1024
 RESULT_DEPTH = 8
-DISTANCE_MAX = (1 << 30) - 1
+DISTANCE_MAX = (1 << 28) - 1
+ORDER_ERRORS_MAX = (1 << 16) - 1
 NO_NEIGHBOR = 3
 
 # Case record opcodes
@@ -28,6 +31,7 @@ OP_DRAIN = 0x04
 OP_SETTLE = 0x05
 OP_MARK = 0x06
 OP_GAP = 0x07
+OP_ORDER = 0x08
 OPCODE_NAMES = {
     OP_END: "END",
     OP_POINT: "POINT",
@@ -37,6 +41,7 @@ OPCODE_NAMES = {
     OP_SETTLE: "SETTLE",
     OP_MARK: "MARK",
     OP_GAP: "GAP",
+    OP_ORDER: "ORDER",
 }
 
 # Marks that open and close a BIST run or a core reset
@@ -146,8 +151,20 @@ def azimuth_offset(azimuth, query_azimuth):
     return to_signed(azimuth - query_azimuth, 12)
 
 
-def before(azimuth, query_azimuth):
-    return azimuth_offset(azimuth, query_azimuth) < 0
+def in_window(azimuth, query):
+    return abs(azimuth_offset(azimuth, query.azimuth)) <= query.half_window
+
+
+def azimuth_key(azimuth, newest_azimuth):
+    return (azimuth - newest_azimuth - 1) % AZIMUTH_STEPS
+
+
+def covers_seam(query_key, half_window):
+    return half_window >= HALF_TURN or query_key + half_window >= AZIMUTH_STEPS - 1 or query_key <= half_window
+
+
+def order_error(previous_azimuth, azimuth):
+    return 1 <= previous_azimuth - azimuth < HALF_TURN
 
 
 def distance(word, query):
@@ -160,8 +177,9 @@ def distance(word, query):
     return min(total, DISTANCE_MAX)
 
 
-def result_beat(tag, row_offset, slot, dist):
-    return (tag & 0xFF) << 40 | (row_offset & 0x3) << 38 | (slot & 0xFF) << 30 | (dist & DISTANCE_MAX)
+def result_beat(tag, row_offset, slot, dist, lap=0):
+    return ((tag & 0xFF) << 40 | (row_offset & 0x3) << 38 | (slot & 0xFF) << 30 | (lap & 0x3) << 28
+            | (dist & DISTANCE_MAX))
 
 
 def no_neighbor_beat(tag):
@@ -169,9 +187,9 @@ def no_neighbor_beat(tag):
 
 
 def beat_text(data, last):
-    return "tag=%02x row_offset=%d slot=%d distance=%d last=%d" % (
+    return "tag=%02x row_offset=%d slot=%d lap=%d distance=%d last=%d" % (
         field_bits(data, 40, 8), field_bits(data, 38, 2), field_bits(data, 30, 8),
-        field_bits(data, 0, 30), last)
+        field_bits(data, 28, 2), field_bits(data, 0, 28), last)
 
 
 def query_text(query):
@@ -201,38 +219,77 @@ class Snapshot:
     head: int
     count: int
     writes: int
+    number: int
+    searched: int
+    newest: int
+
+
+@dataclass
+class Entry:
+    index: int
+    slot: int
+    number: int
+    word: int
+
+    @property
+    def azimuth(self):
+        return word_azimuth(self.word)
+
+    @property
+    def lap(self):
+        return self.number >> 8
 
 
 class Ring:
     def __init__(self):
         self.memory = [0] * RING_DEPTH
-        self.head = 0
-        self.count = 0
         self.writes = 0
-
-    def write(self, word):
-        self.memory[self.head] = word
-        self.head = (self.head + 1) % RING_DEPTH
-        self.count = min(self.count + 1, RING_DEPTH)
-        self.writes += 1
+        self.clear()
 
     def clear(self):
         self.head = 0
         self.count = 0
+        self.number = 0
+        self.last_azimuth = None
+        self.revolution = 0
+        self.previous_revolution = None
+
+    def write(self, word):
+        azimuth = word_azimuth(word)
+
+        # Start a revolution on a step back or on the first point
+        if self.last_azimuth is None or azimuth < self.last_azimuth:
+            self.previous_revolution = self.revolution if self.last_azimuth is not None else None
+            self.revolution = 0
+        self.revolution += 1
+        self.last_azimuth = azimuth
+
+        self.memory[self.head] = word
+        self.head = (self.head + 1) % RING_DEPTH
+        self.count = min(self.count + 1, RING_DEPTH)
+        self.number = (self.number + 1) % NUMBER_MODULO
+        self.writes += 1
 
     def snapshot(self):
-        return Snapshot(self.head, self.count, self.writes)
+        searched = min(self.count, SEARCH_DEPTH)
+        if self.previous_revolution is not None:
+            searched = min(searched, self.previous_revolution + self.revolution)
+        newest = max(searched - self.revolution, 0)
+        return Snapshot(self.head, self.count, self.writes, self.number, searched, newest)
 
     def entries(self, snapshot):
-        searched = min(snapshot.count, SEARCH_DEPTH)
-
         # The hardware holds the 17th write until the lane ends, so a lane
         # never sees more writes than that after its snapshot.
         if self.writes - snapshot.writes > HELD_WRITE_LIMIT:
             raise ModelError("ring read %d writes after its snapshot"
                              % (self.writes - snapshot.writes))
-        slots = [(snapshot.head - searched + index) % RING_DEPTH for index in range(searched)]
-        return [(slot, self.memory[slot]) for slot in slots]
+        entries = []
+        for index in range(snapshot.searched):
+            slot = (snapshot.head - snapshot.searched + index) % RING_DEPTH
+            number = (snapshot.number - snapshot.searched + index) % NUMBER_MODULO
+            assert number % RING_DEPTH == slot
+            entries.append(Entry(index, slot, number, self.memory[slot]))
+        return entries
 
 
 @dataclass
@@ -242,7 +299,12 @@ class LaneResult:
     ring: int
     count: int
     searched: int
+    newest: int = 0
+    newest_azimuth: int = 0
+    live: int = 0
+    seam: bool = False
     start: int = 0
+    reads: list = field(default_factory=list)
     candidates: list = field(default_factory=list)
 
 
@@ -254,13 +316,13 @@ class QueryResult:
     keys: list
 
 
-def binary_search(azimuths, query_azimuth):
+def binary_search(behind, searched):
     low = 0
-    high = len(azimuths)
+    high = searched
     for _ in range(SEARCH_STEPS):
         if low < high:
             middle = (low + high) // 2
-            if before(azimuths[middle], query_azimuth):
+            if behind(middle):
                 low = middle + 1
             else:
                 high = middle
@@ -269,47 +331,76 @@ def binary_search(azimuths, query_azimuth):
     return low
 
 
-def search_lane(entries, query):
-    azimuths = [word_azimuth(word) for _, word in entries]
+def search_lane(entries, newest, query, lane):
     searched = len(entries)
+    lane.newest = newest
+    if not searched:
+        return []
+    azimuths = [entry.azimuth for entry in entries]
+    newest_azimuth = azimuths[-1]
+    stale = [index < newest and azimuth <= newest_azimuth for index, azimuth in enumerate(azimuths)]
+    keys = [azimuth_key(azimuth, newest_azimuth) for azimuth in azimuths]
+    query_key = azimuth_key(query.azimuth, newest_azimuth)
+    seam = covers_seam(query_key, query.half_window)
+    lane.newest_azimuth = newest_azimuth
+    lane.seam = seam
 
-    # Check that the entries are ordered around the query azimuth
-    order = [before(azimuth, query.azimuth) for azimuth in azimuths]
-    first_after = order.index(False) if False in order else searched
-    if any(order[first_after:]):
-        raise ModelError("ring is not in azimuth order around query azimuth %d" % query.azimuth)
+    # Check the stale prefix and the key order behind it
+    live = stale.index(False)
+    lane.live = live
+    if any(stale[live:]) or any(keys[index] > keys[index + 1] for index in range(live, searched - 1)):
+        raise ModelError("lane entries break the revolution order")
 
-    start = binary_search(azimuths, query.azimuth)
-    assert start == first_after
+    def behind(index):
+        return stale[index] or (not seam and keys[index] < query_key)
+
+    start = binary_search(behind, searched)
+    lane.start = start
+    assert start == (live if seam else next((index for index in range(searched) if not behind(index)), searched))
 
     # Widen right first, then alternate
     found = []
     right = start
-    left = start - 1
+    left = searched - 1 if seam else start - 1
     right_open = True
     left_open = True
     step_right = True
     while (right_open or left_open) and len(found) < query.max_points:
-        if (step_right and right_open) or not left_open:
-            if right >= searched or abs(azimuth_offset(azimuths[right], query.azimuth)) > query.half_window:
+        if seam and right > left:
+            break
+        if right_open and (step_right or not left_open):
+            if right >= searched:
                 right_open = False
             else:
-                found.append(right)
+                index = right
                 right += 1
+                if stale[index] or not in_window(azimuths[index], query):
+                    right_open = False
+                    lane.reads.append((index, False))
+                else:
+                    found.append(index)
+                    lane.reads.append((index, True))
             step_right = False
         else:
-            if left < 0 or abs(azimuth_offset(azimuths[left], query.azimuth)) > query.half_window:
+            if left < 0:
                 left_open = False
             else:
-                found.append(left)
+                index = left
                 left -= 1
+                if stale[index] or not in_window(azimuths[index], query):
+                    left_open = False
+                    lane.reads.append((index, False))
+                else:
+                    found.append(index)
+                    lane.reads.append((index, True))
             step_right = True
-    return start, found
+    return found
 
 
 class KnnModel:
     def __init__(self):
         self.rings = [[Ring() for _ in range(RINGS_PER_PARTITION)] for _ in range(PARTITIONS)]
+        self.order_errors = 0
 
     def ring(self, partition, ring):
         return self.rings[partition][ring]
@@ -317,13 +408,22 @@ class KnnModel:
     def write_point(self, point):
         if not 0 <= point.row < ROWS:
             raise ModelError("point row %d out of range" % point.row)
-        for partition, ring in ring_targets(point.row):
+        targets = ring_targets(point.row)
+
+        # Count a step back in the owner ring only
+        owner = self.ring(*targets[0])
+        if owner.last_azimuth is not None and order_error(owner.last_azimuth, point.azimuth):
+            self.order_errors = min(self.order_errors + 1, ORDER_ERRORS_MAX)
+
+        for partition, ring in targets:
             self.rings[partition][ring].write(point.word())
+        assert len({self.ring(*target).number for target in targets}) == 1
 
     def clear(self):
         for partition in self.rings:
             for ring in partition:
                 ring.clear()
+        self.order_errors = 0
 
     def snapshots(self, query):
         return [self.ring(partition, ring).snapshot() for partition, ring in lane_rings(query.row)]
@@ -337,23 +437,22 @@ class KnnModel:
             ring = self.ring(partition, ring_index)
             entries = ring.entries(snapshot)
             lane = LaneResult(row_offset, partition, ring_index, snapshot.count, len(entries))
-            lane.start, found = search_lane(entries, query)
-            for index in found:
-                slot, word = entries[index]
-                dist = distance(word, query)
-                lane.candidates.append((index, slot, word, dist))
-                keys.append((dist, row_offset, slot))
+            for index in search_lane(entries, snapshot.newest, query, lane):
+                entry = entries[index]
+                dist = distance(entry.word, query)
+                lane.candidates.append((index, entry.slot, entry.word, dist, entry.number))
+                keys.append((dist, row_offset, entry.slot, entry.lap))
             lanes.append(lane)
 
         # Keep the k best by {distance, row_offset, slot}
-        keys.sort()
+        keys.sort(key=lambda key: key[:3])
         wanted = min(query.k, RESULT_DEPTH)
         best = keys[:wanted]
         if not best:
             beats = [(no_neighbor_beat(query.tag), 1)]
         else:
-            beats = [(result_beat(query.tag, row_offset, slot, dist), int(number == len(best) - 1))
-                     for number, (dist, row_offset, slot) in enumerate(best)]
+            beats = [(result_beat(query.tag, row_offset, slot, dist, lap), int(number == len(best) - 1))
+                     for number, (dist, row_offset, slot, lap) in enumerate(best)]
         return QueryResult(query, beats, lanes, keys)
 
 
@@ -408,7 +507,7 @@ class CaseQuery:
 def check_records(records, unchecked_marks=(), explain_line=None):
     errors = []
     stats = {"records": len(records), "points": 0, "queries": 0, "expects": 0,
-             "no_neighbor": 0, "unchecked": 0}
+             "no_neighbor": 0, "unchecked": 0, "orders": 0}
     opening = {start: end for start, end in unchecked_marks}
     closing = {end for _, end in unchecked_marks}
 
@@ -437,7 +536,7 @@ def check_records(records, unchecked_marks=(), explain_line=None):
             current = None
         if record.opcode in (OP_END, OP_POINT, OP_QUERY, OP_EXPECT) and record.argument:
             fail(record, "%s record with a nonzero argument" % OPCODE_NAMES[record.opcode])
-        if record.opcode in (OP_END, OP_DRAIN, OP_SETTLE, OP_MARK, OP_GAP) and record.payload:
+        if record.opcode in (OP_END, OP_DRAIN, OP_SETTLE, OP_MARK, OP_GAP, OP_ORDER) and record.payload:
             fail(record, "%s record with a nonzero payload" % OPCODE_NAMES[record.opcode])
 
         if record.opcode == OP_END:
@@ -480,6 +579,13 @@ def check_records(records, unchecked_marks=(), explain_line=None):
             current.expected.append((data, last))
         elif record.opcode == OP_DRAIN:
             recent_tags = {}
+        elif record.opcode == OP_ORDER:
+            stats["orders"] += 1
+            recent_tags = {}
+            if record.argument > ORDER_ERRORS_MAX:
+                fail(record, "ORDER value %d does not fit ORDER_ERRORS" % record.argument)
+            if open_window is not None:
+                fail(record, "ORDER inside the unchecked window of mark %d" % open_window)
         elif record.opcode == OP_SETTLE:
             if record.argument < LANDING_CYCLES:
                 fail(record, "SETTLE of %d cycles is below the landing bound" % record.argument)
@@ -506,7 +612,7 @@ def check_records(records, unchecked_marks=(), explain_line=None):
     boundary = len(records)
     for index in range(len(records) - 1, -1, -1):
         record = records[index]
-        if record.opcode in (OP_DRAIN, OP_END) or (record.opcode == OP_MARK and record.argument in opening):
+        if record.opcode in (OP_DRAIN, OP_ORDER, OP_END) or (record.opcode == OP_MARK and record.argument in opening):
             boundary = index
         case = position.get(id(record))
         if case is not None:
@@ -571,6 +677,13 @@ def check_records(records, unchecked_marks=(), explain_line=None):
                 if hit:
                     fail(record, "query reads ring %s, which a point of an unchecked window may reach"
                          % ", ".join("%d/%d" % lane for lane in hit))
+        elif record.opcode == OP_ORDER and open_window is None:
+            if tainted:
+                fail(record, "ORDER count depends on points of an unchecked window on ring %s"
+                     % ", ".join("%d/%d" % lane for lane in sorted(tainted)))
+            elif model.order_errors != record.argument:
+                fail(record, "ORDER expects %d order errors, the model counts %d"
+                     % (record.argument, model.order_errors))
         elif record.opcode == OP_MARK:
             if record.argument in opening:
                 open_window = record.argument
@@ -613,9 +726,8 @@ def case_marks(path):
     return UNCHECKED_MARKS.get(name, [])
 
 
-def check_case_file(path, unchecked_marks=None, explain_line=None):
-    with open(path) as handle:
-        header, records, errors = parse_case_lines(handle.read().splitlines())
+def check_case_lines(path, lines, unchecked_marks=None, explain_line=None):
+    header, records, errors = parse_case_lines(lines)
     if not any("generated" in line.lower() for line in header):
         errors.append("file does not begin with a generated-file comment")
     if unchecked_marks is None:
@@ -624,16 +736,25 @@ def check_case_file(path, unchecked_marks=None, explain_line=None):
     return errors + more, stats, explained
 
 
+def check_case_file(path, unchecked_marks=None, explain_line=None):
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    return check_case_lines(path, lines, unchecked_marks, explain_line)
+
+
 def explain(result):
     print("  query %s" % query_text(result.query))
     for lane in result.lanes:
-        print("  lane row_offset %d: partition %d ring %d, count %d, searched %d, start %d, %d candidates"
-              % (lane.row_offset, lane.partition, lane.ring, lane.count, lane.searched, lane.start,
+        print("  lane row_offset %d: partition %d ring %d, count %d, searched %d, newest revolution from %d, "
+              "newest azimuth %d, stale %d, %s, start %d, %d candidates"
+              % (lane.row_offset, lane.partition, lane.ring, lane.count, lane.searched, lane.newest,
+                 lane.newest_azimuth, lane.live, "seam" if lane.seam else "no seam", lane.start,
                  len(lane.candidates)))
-        for index, slot, word, dist in lane.candidates:
+        print("    reads %s" % " ".join("%d%s" % (index, "" if taken else "x") for index, taken in lane.reads))
+        for index, slot, word, dist, number in lane.candidates:
             x, y, z = word_position(word)
-            print("    index %3d slot %3d azimuth %4d position (%d, %d, %d) distance %d"
-                  % (index, slot, word_azimuth(word), x, y, z, dist))
+            print("    index %3d number %4d azimuth %4d position (%d, %d, %d) distance %d"
+                  % (index, number, word_azimuth(word), x, y, z, dist))
     for data, last in result.beats:
         print("  beat %012x %s" % (data, beat_text(data, last)))
 
@@ -662,9 +783,10 @@ def main(arguments=None):
             failed += 1
             print("  FAIL %d errors" % len(errors))
         else:
-            print("  ok: %d records, %d points, %d queries (%d unchecked, %d no-neighbor), %d beats"
+            print("  ok: %d records, %d points, %d queries (%d unchecked, %d no-neighbor), %d beats, "
+                  "%d order checks"
                   % (stats["records"], stats["points"], stats["queries"], stats["unchecked"],
-                     stats["no_neighbor"], stats["expects"]))
+                     stats["no_neighbor"], stats["expects"], stats["orders"]))
     if failed:
         print("model check: %d of %d files FAIL" % (failed, len(options.files)))
         return 1

@@ -9,7 +9,10 @@ module knn_engine (
     input  wire         start,
     input  wire [92:0]  query,
     input  wire [79:0]  ring_head,
-    input  wire [89:0]  ring_count,
+    input  wire [19:0]  ring_lap,
+    input  wire [79:0]  ring_entries,
+    input  wire [79:0]  ring_first,
+    input  wire [119:0] ring_newest,
     input  wire [179:0] lane_data,
     output wire [23:0]  azimuth_select,
     input  wire [2:0]   lane_preempt,
@@ -46,22 +49,13 @@ module knn_engine (
     assign query_row = query[84:82];
     assign query_tag = query[92:85];
 
-    // Azimuth bounds: entries before the query lie in [q+2048, q-1],
-    // entries inside the window in [q-w, q+w], both modulo 4096
-    wire [11:0] before_low;
-    wire [11:0] before_high;
+    // Window bounds: entries inside the window lie in [q-w, q+w] modulo 4096.
+    // Each lane works out its own search bounds from its ring's newest azimuth.
     wire [11:0] window_low;
     wire [11:0] window_high;
 
-    assign before_low = query_azimuth ^ 12'h800;
-    assign before_high = query_azimuth - 12'd1;
     assign window_low = query_azimuth - query_half_window;
     assign window_high = query_azimuth + query_half_window;
-
-    // Search bounds go straight to the lanes, which load them while the engine waits
-    wire before_wrap;
-
-    assign before_wrap = (before_low > before_high);
 
     reg [47:0] position_q;
     reg [5:0]  max_points_q;
@@ -72,6 +66,8 @@ module knn_engine (
     reg [11:0] window_high_q;
     reg        window_wrap_q;
     reg        window_full_q;
+    reg [11:0] azimuth_q;
+    reg [11:0] half_window_q;
 
     // Follow the queue head while ready, so the start only switches the state
     always @(posedge clk) begin
@@ -84,6 +80,8 @@ module knn_engine (
             window_high_q <= window_high;
             window_wrap_q <= (window_low > window_high);
             window_full_q <= query_half_window[11];
+            azimuth_q <= query_azimuth;
+            half_window_q <= query_half_window;
         end
     end
 
@@ -111,8 +109,8 @@ module knn_engine (
 
     // Lanes on rings row, row+1 and row+2
     wire [2:0]  cand_valid;
-    wire [89:0] cand_distance;
-    wire [23:0] cand_slot;
+    wire [83:0] cand_distance;
+    wire [29:0] cand_slot;
     wire [2:0]  pipe_busy;
 
     genvar lane;
@@ -133,12 +131,14 @@ module knn_engine (
                 .start          (start),
                 .skip           (skip),
                 .ring_head      (ring_head[ring*8 +: 8]),
-                .ring_count     (ring_count[ring*9 +: 9]),
+                .ring_lap       (ring_lap[ring*2 +: 2]),
+                .ring_entries   (ring_entries[ring*8 +: 8]),
+                .ring_first     (ring_first[ring*8 +: 8]),
+                .ring_newest    (ring_newest[ring*12 +: 12]),
                 .max_points     (max_points_q),
                 .query_position (position_q),
-                .before_low     (before_low),
-                .before_high    (before_high),
-                .before_wrap    (before_wrap),
+                .query_azimuth  (azimuth_q),
+                .query_half_window (half_window_q),
                 .window_low     (window_low_q),
                 .window_high    (window_high_q),
                 .window_wrap    (window_wrap_q),
@@ -154,8 +154,8 @@ module knn_engine (
                 .busy           (lane_busy[lane]),
                 .azimuth_select (azimuth_select[lane*8 +: 8]),
                 .cand_valid     (cand_valid[lane]),
-                .cand_distance  (cand_distance[lane*30 +: 30]),
-                .cand_slot      (cand_slot[lane*8 +: 8]),
+                .cand_distance  (cand_distance[lane*28 +: 28]),
+                .cand_slot      (cand_slot[lane*10 +: 10]),
                 .pipe_busy      (pipe_busy[lane])
             );
         end

@@ -10,12 +10,14 @@ module knn_lane (
     input  wire        start,
     input  wire        skip,
     input  wire [7:0]  ring_head,
-    input  wire [8:0]  ring_count,
+    input  wire [1:0]  ring_lap,
+    input  wire [7:0]  ring_entries,
+    input  wire [7:0]  ring_first,
+    input  wire [11:0] ring_newest,
     input  wire [5:0]  max_points,
     input  wire [47:0] query_position,
-    input  wire [11:0] before_low,
-    input  wire [11:0] before_high,
-    input  wire        before_wrap,
+    input  wire [11:0] query_azimuth,
+    input  wire [11:0] query_half_window,
     input  wire [11:0] window_low,
     input  wire [11:0] window_high,
     input  wire        window_wrap,
@@ -31,8 +33,8 @@ module knn_lane (
     output wire        busy,
     output wire [7:0]  azimuth_select,
     output wire        cand_valid,
-    output wire [29:0] cand_distance,
-    output wire [7:0]  cand_slot,
+    output wire [27:0] cand_distance,
+    output wire [9:0]  cand_slot,
     output wire        pipe_busy
 );
 
@@ -58,19 +60,28 @@ module knn_lane (
 
     // Ring snapshot
     reg [7:0]  head_q;
-    reg [8:0]  count_q;
+    reg [1:0]  lap_q;
+    reg [7:0]  entries_q;
+    reg [7:0]  first_q;
+    reg [11:0] newest_q;
+    reg        seam_q;
+
+    // The entry being read lies before the newest revolution
+    reg        below_q;
 
     // Next step for either decision, registered in the off cycle
     reg [7:0]  address_hit_q;
     reg [7:0]  address_miss_q;
     reg        present_hit_q;
     reg        present_miss_q;
+    reg        below_hit_q;
+    reg        below_miss_q;
 
     // Searched entries and their oldest slot
     wire [7:0] entries;
     wire [7:0] base;
 
-    assign entries = (count_q > 9'd240) ? 8'd240 : count_q[7:0];
+    assign entries = entries_q;
     assign base = head_q - entries;
 
     // Hold while idle, done or repeating a pre-empted read
@@ -90,6 +101,7 @@ module knn_lane (
     // Candidate next states, index 1 for a hit and 0 for a miss
     wire [15:0] next_address;
     wire [1:0]  next_present;
+    wire [1:0]  next_below;
     wire [3:0]  next_phase;
     wire [7:0]  next_bit_field;
     wire [15:0] next_position;
@@ -131,21 +143,26 @@ module knn_lane (
             wire [5:0] step_found;
             wire [8:0] right_after;
 
+            // With the seam covered the sides close in on each other, and
+            // both stop once the entry just read was the last one between them
+            wire more;
+
             assign right_after = {1'b0, right_q} + 9'd1;
-            assign step_right = (hit && !side_q) ? right_after[7:0] : right_q;
-            assign step_left = (hit && side_q) ? left_q - 8'd1 : left_q;
-            assign step_right_open = side_q ? right_open_q : (hit && (right_after < {1'b0, entries}));
-            assign step_left_open = side_q ? (hit && (left_q != 8'd0)) : left_open_q;
+            assign more = !seam_q || (right_q != left_q);
+            assign step_right = !side_q ? right_after[7:0] : right_q;
+            assign step_left = side_q ? left_q - 8'd1 : left_q;
+            assign step_right_open = more && (side_q ? right_open_q : (hit && (seam_q || (right_after < {1'b0, entries}))));
+            assign step_left_open = more && (side_q ? (hit && (seam_q || (left_q != 8'd0))) : left_open_q);
             assign step_found = hit ? found_q + 6'd1 : found_q;
 
-            // Widening starts at the search result
+            // Widening starts at the search result, or at both sides of the seam
             wire [7:0] start_left;
             wire       start_right_open;
             wire       start_left_open;
 
-            assign start_left = position - 8'd1;
+            assign start_left = seam_q ? entries - 8'd1 : position - 8'd1;
             assign start_right_open = (position < entries);
-            assign start_left_open = (position != 8'd0);
+            assign start_left_open = seam_q ? (position < entries) : (position != 8'd0);
 
             // Pick the side of the next read, alternating while both are open
             wire       widening;
@@ -177,6 +194,7 @@ module knn_lane (
 
             assign next_address[outcome*8 +: 8] = hold ? address_q : (searching ? probe_address : base + side_index);
             assign next_present[outcome] = hold ? present_q : (searching ? probe_present : !finished);
+            assign next_below[outcome] = hold ? below_q : ((searching ? probe_index : side_index) < first_q);
             assign next_phase[outcome*2 +: 2] = hold ? phase_q : (searching ? SEARCH : (finished ? DONE : WIDEN));
             assign next_bit_field[outcome*4 +: 4] = (hold || !searching) ? bit_q : next_bit;
             assign next_position[outcome*8 +: 8] = hold ? position_q : position;
@@ -190,24 +208,79 @@ module knn_lane (
         end
     endgenerate
 
-    // Bounds of the current phase, loaded off the loop: before the start for
-    // the search and in the last search step for the window
+    // The window covers the seam when it reaches the newest azimuth N or
+    // N + 1, that is when (N - q) mod 4096 is at most w or at least 4095 - w
+    wire [11:0] behind;
+    wire        seam;
+
+    assign behind = newest_q - query_azimuth;
+    assign seam = query_half_window[11] || (behind <= query_half_window) || (behind >= ~query_half_window);
+
+    // Search bounds for the newest revolution: azimuths from N + 1 round to
+    // q - 1, or none with the seam covered. An empty range is low 1, high 0
+    // without wrap.
+    wire [11:0] search_low;
+    wire [11:0] search_high;
+    wire        search_wrap;
+
+    assign search_low = seam ? 12'd1 : newest_q + 12'd1;
+    assign search_high = seam ? 12'd0 : query_azimuth - 12'd1;
+    assign search_wrap = !seam && (newest_q != 12'hFFF) && (newest_q >= query_azimuth - 12'd1);
+
+    // Search bounds for the revolution before: its stale entries (azimuth at
+    // most N) count as before the query as well, which leaves [0, N] with the
+    // seam covered, and otherwise [0, q - 1] or every azimuth
+    wire [11:0] older_search_high;
+    wire        older_search_full;
+
+    assign older_search_high = seam ? newest_q : query_azimuth - 12'd1;
+    assign older_search_full = !seam && (search_wrap || (newest_q == 12'hFFF));
+
+    // Window bounds for the revolution before: the window above N, which is
+    // one range without the seam covered. With the seam covered the widening
+    // reads no stale entry, so the plain window applies.
+    wire [11:0] newest_next;
+    wire [11:0] older_window_low;
+    wire [11:0] older_window_high;
+
+    assign newest_next = newest_q + 12'd1;
+    assign older_window_low = (window_low > newest_next) ? window_low : newest_next;
+    assign older_window_high = (newest_q == 12'hFFF) ? 12'd0 : (window_wrap ? 12'hFFF : window_high);
+
+    // Bounds of the current phase, loaded off the loop: from the snapshot
+    // before the first read for the search, and in the last search step for
+    // the window. The first step reads nothing, so its decision is unused.
+    // Each phase has one set for the newest revolution and one for the
+    // revolution before, and the step's entry picks one ahead of the compare.
     reg [11:0] low_q;
     reg [11:0] high_q;
     reg        wrap_q;
     reg        full_q;
+    reg [11:0] older_low_q;
+    reg [11:0] older_high_q;
+    reg        older_wrap_q;
+    reg        older_full_q;
 
     always @(posedge clk) begin
-        if (track) begin
-            low_q <= before_low;
-            high_q <= before_high;
-            wrap_q <= before_wrap;
+        if ((phase_q == SEARCH) && (bit_q == 4'd8)) begin
+            low_q <= search_low;
+            high_q <= search_high;
+            wrap_q <= search_wrap;
             full_q <= 1'b0;
+            older_low_q <= 12'd0;
+            older_high_q <= older_search_high;
+            older_wrap_q <= 1'b0;
+            older_full_q <= older_search_full;
+            seam_q <= seam;
         end else if (active && !hold && (phase_q == SEARCH) && (bit_q == 4'd0)) begin
             low_q <= window_low;
             high_q <= window_high;
             wrap_q <= window_wrap;
             full_q <= window_full;
+            older_low_q <= seam_q ? window_low : ((newest_q == 12'hFFF) ? 12'd1 : older_window_low);
+            older_high_q <= seam_q ? window_high : older_window_high;
+            older_wrap_q <= seam_q && window_wrap;
+            older_full_q <= seam_q && window_full;
         end
     end
 
@@ -232,14 +305,25 @@ module knn_lane (
         end
     endfunction
 
+    // Pick the bounds of the entry in flight, ahead of the read data
+    wire [11:0] bound_low;
+    wire [11:0] bound_high;
+    wire        bound_wrap;
+    wire        bound_full;
+
+    assign bound_low = below_q ? older_low_q : low_q;
+    assign bound_high = below_q ? older_high_q : high_q;
+    assign bound_wrap = below_q ? older_wrap_q : wrap_q;
+    assign bound_full = below_q ? older_full_q : full_q;
+
     wire [11:0] azimuth;
     wire        above_low;
     wire        below_high;
 
     assign azimuth = read_data[59:48];
-    assign above_low = at_least(azimuth, low_q);
-    assign below_high = at_least(high_q, azimuth);
-    assign decision = full_q || (wrap_q ? (above_low || below_high) : (above_low && below_high));
+    assign above_low = at_least(azimuth, bound_low);
+    assign below_high = at_least(bound_high, azimuth);
+    assign decision = bound_full || (bound_wrap ? (above_low || below_high) : (above_low && below_high));
 
     // Own copy of the row select for the azimuth bits, cleared once the lane ends
     reg [7:0] azimuth_select_q;
@@ -278,8 +362,8 @@ module knn_lane (
             present_q <= 1'b0;
             replay_q <= 1'b0;
         end else if (start) begin
-            phase_q <= (skip || (ring_count == 9'd0)) ? DONE : SEARCH;
-            busy_q <= !(skip || (ring_count == 9'd0));
+            phase_q <= (skip || (ring_entries == 8'd0)) ? DONE : SEARCH;
+            busy_q <= !(skip || (ring_entries == 8'd0));
             present_q <= 1'b0;
             replay_q <= 1'b0;
         end else if (active) begin
@@ -295,7 +379,10 @@ module knn_lane (
     always @(posedge clk) begin
         if (track) begin
             head_q <= ring_head;
-            count_q <= ring_count;
+            lap_q <= ring_lap;
+            entries_q <= ring_entries;
+            first_q <= ring_first;
+            newest_q <= ring_newest;
             bit_q <= 4'd8;
             position_q <= 8'd0;
         end else if (active) begin
@@ -308,6 +395,7 @@ module knn_lane (
             side_q <= decision ? next_side[1] : next_side[0];
             found_q <= decision ? next_found[11:6] : next_found[5:0];
             address_q <= address;
+            below_q <= decision ? below_hit_q : below_miss_q;
         end
     end
 
@@ -318,6 +406,8 @@ module knn_lane (
             address_miss_q <= next_address[7:0];
             present_hit_q <= next_present[1];
             present_miss_q <= next_present[0];
+            below_hit_q <= next_below[1];
+            below_miss_q <= next_below[0];
         end
     end
 
@@ -335,11 +425,11 @@ module knn_lane (
     reg        valid2_q;
     reg        valid3_q;
     reg        valid4_q;
-    reg [7:0]  slot1_q;
-    reg [7:0]  slot2_q;
-    reg [7:0]  slot3_q;
-    reg [7:0]  slot4_q;
-    reg [29:0] distance_q;
+    reg [9:0]  slot1_q;
+    reg [9:0]  slot2_q;
+    reg [9:0]  slot3_q;
+    reg [9:0]  slot4_q;
+    reg [27:0] distance_q;
 
     always @(posedge clk) begin
         if (!rst_n || flush) begin
@@ -427,14 +517,20 @@ module knn_lane (
         end
     endgenerate
 
-    // Sum and saturate to 30 bits
+    // Sum and saturate to 28 bits
     wire [31:0] sum;
 
     assign sum = {2'd0, square[29:0]} + {2'd0, square[59:30]} + {2'd0, square[89:60]};
 
+    // Point number of the entry: the slot, and the lap of the snapshot head
+    // less one when the slot lies at or past the head
+    wire [1:0] lap;
+
+    assign lap = (address_q >= head_q) ? lap_q - 2'd1 : lap_q;
+
     always @(posedge clk) begin
         if (capture) begin
-            slot1_q <= address_q;
+            slot1_q <= {address_q, lap};
         end
         if (valid1_q) begin
             slot2_q <= slot1_q;
@@ -444,7 +540,7 @@ module knn_lane (
         end
         if (valid3_q) begin
             slot4_q <= slot3_q;
-            distance_q <= ((overflow != 3'd0) || (sum[31:30] != 2'd0)) ? 30'h3FFF_FFFF : sum[29:0];
+            distance_q <= ((overflow != 3'd0) || (sum[31:28] != 4'd0)) ? 28'hFFF_FFFF : sum[27:0];
         end
     end
 

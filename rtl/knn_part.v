@@ -20,6 +20,7 @@ module knn_part #(
     input  wire        mbist_start,
     output wire        mbist_done,
     output wire [9:0]  mbist_fail,
+    output wire        order_error,
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire        scan_mode,
     input  wire        scan_en,
@@ -132,8 +133,11 @@ module knn_part #(
     wire [3:0]  write_ring;
     wire [63:0] write_data;
     wire        write_done;
-    wire [79:0] ring_head;
-    wire [89:0] ring_count;
+    wire [79:0]  ring_head;
+    wire [19:0]  ring_lap;
+    wire [79:0]  ring_entries;
+    wire [79:0]  ring_first;
+    wire [119:0] ring_newest;
 
     knn_ring_ctrl u_ring_ctrl (
         .clk         (core_clk),
@@ -149,7 +153,11 @@ module knn_part #(
         .write_ring  (write_ring),
         .write_data  (write_data),
         .ring_head   (ring_head),
-        .ring_count  (ring_count)
+        .ring_lap    (ring_lap),
+        .ring_entries (ring_entries),
+        .ring_first  (ring_first),
+        .ring_newest (ring_newest),
+        .order_error (order_error)
     );
 
     // Start the engine that owns this cycle when its rings have no held write
@@ -217,7 +225,10 @@ module knn_part #(
                 .start        (engine_start[engine]),
                 .query        (query_head),
                 .ring_head    (ring_head),
-                .ring_count   (ring_count),
+                .ring_lap     (ring_lap),
+                .ring_entries (ring_entries),
+                .ring_first   (ring_first),
+                .ring_newest  (ring_newest),
                 .lane_data    (lane_data[engine*180 +: 180]),
                 .azimuth_select (azimuth_select[engine*24 +: 24]),
                 .lane_preempt (lane_preempt[engine*3 +: 3]),

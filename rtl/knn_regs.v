@@ -21,6 +21,7 @@ module knn_regs (
   input  wire        bist_ack,
   input  wire [79:0] bist_fail,
   input  wire [15:0] bist_dropped,
+  input  wire [15:0] order_gray,
   input  wire        core_rst_n
 );
 
@@ -49,6 +50,27 @@ module knn_regs (
     .q     (core_rst_n_sync)
   );
 
+  // The order count crosses in Gray code, one bit changing per core edge
+  wire [15:0] order_sync;
+  reg  [15:0] order_count;
+  integer     bit_index;
+
+  knn_sync #(
+    .WIDTH       (16),
+    .RESET_VALUE (0)
+  ) u_order_sync (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (order_gray),
+    .q     (order_sync)
+  );
+
+  always @(*) begin
+    order_count[15] = order_sync[15];
+    for (bit_index = 14; bit_index >= 0; bit_index = bit_index - 1)
+      order_count[bit_index] = order_count[bit_index + 1] ^ order_sync[bit_index];
+  end
+
   // decode the address phase
   wire       transfer = hsel & hready & htrans[1];
   wire [9:0] word = haddr[11:2];
@@ -57,6 +79,7 @@ module knn_regs (
   reg write_ctrl;
   reg read_status;
   reg read_dropped;
+  reg read_order;
   reg read_fail0;
   reg read_fail1;
   reg read_fail2;
@@ -67,6 +90,7 @@ module knn_regs (
       write_ctrl <= 1'b0;
       read_status <= 1'b0;
       read_dropped <= 1'b0;
+      read_order <= 1'b0;
       read_fail0 <= 1'b0;
       read_fail1 <= 1'b0;
       read_fail2 <= 1'b0;
@@ -75,6 +99,7 @@ module knn_regs (
       write_ctrl <= transfer & hwrite & (word == 10'h002);
       read_status <= transfer & ~hwrite & (word == 10'h003);
       read_dropped <= transfer & ~hwrite & (word == 10'h004);
+      read_order <= transfer & ~hwrite & (word == 10'h005);
       read_fail0 <= transfer & ~hwrite & (word == 10'h008);
       read_fail1 <= transfer & ~hwrite & (word == 10'h009);
       read_fail2 <= transfer & ~hwrite & (word == 10'h00A);
@@ -126,6 +151,7 @@ module knn_regs (
   assign hrdata = ({32{read_id}} & BLOCK_ID)
                 | ({32{read_status}} & status)
                 | ({32{read_dropped}} & {16'd0, dropped})
+                | ({32{read_order}} & {16'd0, order_count})
                 | ({32{read_fail0}} & fail[31:0])
                 | ({32{read_fail1}} & fail[63:32])
                 | ({32{read_fail2}} & {16'd0, fail[79:64]});

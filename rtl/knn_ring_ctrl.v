@@ -15,7 +15,11 @@ module knn_ring_ctrl (
     output wire [3:0]  write_ring,
     output wire [63:0] write_data,
     output wire [79:0] ring_head,
-    output wire [89:0] ring_count
+    output wire [19:0] ring_lap,
+    output wire [79:0] ring_entries,
+    output wire [79:0] ring_first,
+    output wire [119:0] ring_newest,
+    output wire        order_error
 );
 
     // Port registers
@@ -106,29 +110,102 @@ module knn_ring_ctrl (
 
     assign pw_ready = ready_q;
 
-    // Head and fill count of every ring
+    // Ring state. A write whose azimuth is below its predecessor's starts a
+    // new revolution. The searched entries reach back at most to the start of
+    // the previous revolution, so they never hold a point twice in azimuth.
+    // Run and span count the points of the current revolution and those since
+    // the previous one started. Both saturate at 255, since only values up to
+    // 240 matter, and span is 0 only for an empty ring.
+    wire [79:0]  run_all;
+    wire [79:0]  span_all;
+    wire [119:0] newest_all;
+
+    // Work out the landing ring's next state once, since one write lands a cycle
+    wire [7:0]  landing_run;
+    wire [7:0]  landing_span;
+    wire [11:0] landing_newest;
+    wire [11:0] landing_azimuth;
+    wire        empty;
+    wire        turn;
+    wire [7:0]  run_after;
+    wire [7:0]  span_after;
+    wire [7:0]  run_next;
+    wire [7:0]  span_next;
+    wire [7:0]  entries_next;
+    wire [7:0]  first_next;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [11:0] drop;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        step_back;
+
+    assign landing_run = run_all[landing_ring*8 +: 8];
+    assign landing_span = span_all[landing_ring*8 +: 8];
+    assign landing_newest = newest_all[landing_ring*12 +: 12];
+    assign landing_azimuth = write_data[59:48];
+    assign empty = (landing_span == 8'd0);
+    assign turn = !empty && (landing_azimuth < landing_newest);
+    assign run_after = (landing_run == 8'd255) ? landing_run : landing_run + 8'd1;
+    assign span_after = (landing_span == 8'd255) ? landing_span : landing_span + 8'd1;
+    assign run_next = (empty || turn) ? 8'd1 : run_after;
+    assign span_next = empty ? 8'd1 : (turn ? run_after : span_after);
+    assign entries_next = (span_next > 8'd240) ? 8'd240 : span_next;
+    assign first_next = (run_next < entries_next) ? entries_next - run_next : 8'd0;
+
+    // Flag a step back shorter than half a turn on an own row
+    assign drop = landing_newest - landing_azimuth;
+    assign step_back = write_done && turn && !drop[11] && (landing_ring >= 4'd1) && (landing_ring <= 4'd8);
+
     genvar ring;
     generate
         for (ring = 0; ring < 10; ring = ring + 1) begin : g_ring
-            reg [7:0] head_q;
-            reg [8:0] count_q;
+            reg [9:0]  head_q;
+            reg [7:0]  run_q;
+            reg [7:0]  span_q;
+            reg [11:0] newest_q;
+            reg [7:0]  entries_q;
+            reg [7:0]  first_q;
 
             always @(posedge clk) begin
                 if (!rst_n || clear) begin
-                    head_q <= 8'd0;
-                    count_q <= 9'd0;
+                    head_q <= 10'd0;
+                    run_q <= 8'd0;
+                    span_q <= 8'd0;
+                    newest_q <= 12'd0;
+                    entries_q <= 8'd0;
+                    first_q <= 8'd0;
                 end else if (write_done && (landing_ring == ring)) begin
-                    head_q <= head_q + 8'd1;
-                    if (count_q != 9'd256) begin
-                        count_q <= count_q + 9'd1;
-                    end
+                    head_q <= head_q + 10'd1;
+                    run_q <= run_next;
+                    span_q <= span_next;
+                    newest_q <= landing_azimuth;
+                    entries_q <= entries_next;
+                    first_q <= first_next;
                 end
             end
 
-            assign ring_head[ring*8 +: 8] = head_q;
-            assign ring_count[ring*9 +: 9] = count_q;
+            assign run_all[ring*8 +: 8] = run_q;
+            assign span_all[ring*8 +: 8] = span_q;
+            assign newest_all[ring*12 +: 12] = newest_q;
+            assign ring_head[ring*8 +: 8] = head_q[7:0];
+            assign ring_lap[ring*2 +: 2] = head_q[9:8];
+            assign ring_entries[ring*8 +: 8] = entries_q;
+            assign ring_first[ring*8 +: 8] = first_q;
+            assign ring_newest[ring*12 +: 12] = newest_q;
         end
     endgenerate
+
+    // One write lands a cycle, so one flag at most is set
+    reg order_error_q;
+
+    always @(posedge clk) begin
+        if (!rst_n || clear) begin
+            order_error_q <= 1'b0;
+        end else begin
+            order_error_q <= step_back;
+        end
+    end
+
+    assign order_error = order_error_q;
 
 endmodule
 

@@ -8,8 +8,8 @@ module knn_sorter (
   input  wire        start,
   input  wire [3:0]  k,
   input  wire [2:0]  cand_valid,
-  input  wire [89:0] cand_distance,
-  input  wire [23:0] cand_slot,
+  input  wire [83:0] cand_distance,
+  input  wire [29:0] cand_slot,
   input  wire        finish,
   output wire        out_valid,
   input  wire        out_ready,
@@ -22,7 +22,7 @@ module knn_sorter (
   localparam [1:0] STATE_OPEN = 2'd1;
   localparam [1:0] STATE_EMIT = 2'd2;
 
-  localparam [39:0] NO_NEIGHBOR = {2'b11, 8'd0, 30'd0};
+  localparam [39:0] NO_NEIGHBOR = {2'b11, 8'd0, 2'd0, 28'd0};
 
   genvar entry;
   genvar lane;
@@ -34,8 +34,8 @@ module knn_sorter (
   reg  [2:0]   read_index;
 
   reg  [2:0]   group_valid;
-  reg  [89:0]  group_distance;
-  reg  [23:0]  group_slot;
+  reg  [83:0]  group_distance;
+  reg  [29:0]  group_slot;
   reg          compare_pending;
   reg  [2:0]   merge_lanes;
   reg          merge_pending;
@@ -150,7 +150,7 @@ module knn_sorter (
   generate
     for (lane = 0; lane < 3; lane = lane + 1) begin : g_group_key
       localparam [1:0] ROW_OFFSET = lane;
-      assign group_key[40*lane +: 40] = {group_distance[30*lane +: 30], ROW_OFFSET, group_slot[8*lane +: 8]};
+      assign group_key[40*lane +: 40] = {group_distance[28*lane +: 28], ROW_OFFSET, group_slot[10*lane +: 10]};
     end
   endgenerate
 
@@ -182,9 +182,9 @@ module knn_sorter (
   // them and the lower lane wins a tie.
   always @(posedge clk) begin
     new_ahead <= compare_ahead;
-    lane_ahead[0] <= (group_distance[29:0] <= group_distance[59:30]);
-    lane_ahead[1] <= (group_distance[29:0] <= group_distance[89:60]);
-    lane_ahead[2] <= (group_distance[59:30] <= group_distance[89:60]);
+    lane_ahead[0] <= (group_distance[27:0] <= group_distance[55:28]);
+    lane_ahead[1] <= (group_distance[27:0] <= group_distance[83:56]);
+    lane_ahead[2] <= (group_distance[55:28] <= group_distance[83:56]);
   end
 
   // count the new keys ahead of each entry
@@ -296,7 +296,7 @@ module knn_sorter (
 
   always @(posedge clk) begin
     if (load_beat) begin
-      beat_data <= has_entry ? {read_key[9:0], read_key[39:10]} : NO_NEIGHBOR;
+      beat_data <= has_entry ? {read_key[11:0], read_key[39:12]} : NO_NEIGHBOR;
     end
   end
 

@@ -95,6 +95,8 @@ module knn_top (
   wire         mbist_start;
   wire [7:0]   mbist_done;
   wire [79:0]  mbist_fail;
+  wire [7:0]   order_error;
+  wire [15:0]  order_gray;
 
   // BIST control signals
   wire        port_stop;
@@ -184,6 +186,14 @@ module knn_top (
     .stream_open    (stream_open)
   );
 
+  knn_order_count u_order_count (
+    .clk         (core_clock),
+    .rst_n       (core_reset_n),
+    .clear       (flush | running),
+    .order_error (order_error),
+    .count_gray  (order_gray)
+  );
+
   knn_regs u_regs (
     .hclk         (bus_clock),
     .hresetn      (hresetn),
@@ -202,6 +212,7 @@ module knn_top (
     .bist_ack     (bist_ack),
     .bist_fail    (fail_result),
     .bist_dropped (dropped_result),
+    .order_gray   (order_gray),
     .core_rst_n   (core_reset_n)
   );
 
@@ -223,6 +234,7 @@ module knn_top (
     .mbist_start (mbist_start),
     .mbist_done  (mbist_done[0]),
     .mbist_fail  (mbist_fail[9:0]),
+    .order_error (order_error[0]),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
     .scan_in     (scan_in[11:8]),
@@ -246,6 +258,7 @@ module knn_top (
     .mbist_start (mbist_start),
     .mbist_done  (mbist_done[1]),
     .mbist_fail  (mbist_fail[19:10]),
+    .order_error (order_error[1]),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
     .scan_in     (scan_in[15:12]),
@@ -269,6 +282,7 @@ module knn_top (
     .mbist_start (mbist_start),
     .mbist_done  (mbist_done[2]),
     .mbist_fail  (mbist_fail[29:20]),
+    .order_error (order_error[2]),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
     .scan_in     (scan_in[19:16]),
@@ -292,6 +306,7 @@ module knn_top (
     .mbist_start (mbist_start),
     .mbist_done  (mbist_done[3]),
     .mbist_fail  (mbist_fail[39:30]),
+    .order_error (order_error[3]),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
     .scan_in     (scan_in[23:20]),
@@ -315,6 +330,7 @@ module knn_top (
     .mbist_start (mbist_start),
     .mbist_done  (mbist_done[4]),
     .mbist_fail  (mbist_fail[49:40]),
+    .order_error (order_error[4]),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
     .scan_in     (scan_in[27:24]),
@@ -338,6 +354,7 @@ module knn_top (
     .mbist_start (mbist_start),
     .mbist_done  (mbist_done[5]),
     .mbist_fail  (mbist_fail[59:50]),
+    .order_error (order_error[5]),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
     .scan_in     (scan_in[31:28]),
@@ -361,6 +378,7 @@ module knn_top (
     .mbist_start (mbist_start),
     .mbist_done  (mbist_done[6]),
     .mbist_fail  (mbist_fail[69:60]),
+    .order_error (order_error[6]),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
     .scan_in     (scan_in[35:32]),
@@ -384,6 +402,7 @@ module knn_top (
     .mbist_start (mbist_start),
     .mbist_done  (mbist_done[7]),
     .mbist_fail  (mbist_fail[79:70]),
+    .order_error (order_error[7]),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
     .scan_in     (scan_in[39:36]),

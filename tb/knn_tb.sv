@@ -107,14 +107,16 @@ module knn_tb;
   int ahb_resets = 0;
   int bist_runs = 0;
   int ahb_transfers = 0;
+  int beats_named = 0;
+  int order_reads = 0;
 
   function automatic void finish_run();
     if (finished)
       return;
     finished = 1'b1;
-    $display("%t SUMMARY test=%s points=%0d queries=%0d beats=%0d streams=%0d killed=%0d dropped=%0d core_resets=%0d ahb_resets=%0d bist_runs=%0d ahb_transfers=%0d errors=%0d",
-             $realtime, test_name, points_sent, queries_sent, beats_checked, streams_closed,
-             queries_killed, queries_dropped, core_resets, ahb_resets, bist_runs, ahb_transfers, errors);
+    $display("%t SUMMARY test=%s points=%0d queries=%0d beats=%0d named=%0d streams=%0d killed=%0d dropped=%0d core_resets=%0d ahb_resets=%0d bist_runs=%0d ahb_transfers=%0d order_reads=%0d errors=%0d",
+             $realtime, test_name, points_sent, queries_sent, beats_checked, beats_named, streams_closed,
+             queries_killed, queries_dropped, core_resets, ahb_resets, bist_runs, ahb_transfers, order_reads, errors);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -203,6 +205,7 @@ module knn_tb;
         domain_reset = 1'b1;
         domain_change_time = $realtime;
         kill_outstanding();
+        forget_points();
       end
     end else begin
       low_edges = 0;
@@ -226,6 +229,96 @@ module knn_tb;
   int current_mark = 0;
 
   // ------------------------------------------------------------------
+  // Accepted points
+  // Each row keeps its newest 1024 points with their point numbers. The
+  // owner ring's step-back count follows the points as they are accepted.
+  // The points from before the last reset or BIST run are kept apart, for
+  // the beats of queries that were accepted before it.
+
+  localparam int NUMBER_SPAN = 1024;
+  localparam int NUMBER_RULE_LIMIT = 768;
+
+  typedef struct packed {
+    logic [79:0] data;
+    logic [9:0] number;
+    logic [63:0] accept_edge;
+  } accepted_point;
+
+  accepted_point row_points [64][$];
+  accepted_point earlier_points [64][$];
+  int point_epoch = 0;
+  int next_number [64];
+  int row_last_azimuth [64];
+  int order_expected = 0;
+
+  function automatic void forget_points();
+    point_epoch++;
+    for (int row = 0; row < 64; row++) begin
+      earlier_points[row] = row_points[row];
+      row_points[row].delete();
+      next_number[row] = 0;
+      row_last_azimuth[row] = -1;
+    end
+    order_expected = 0;
+  endfunction
+
+  function automatic void record_point(logic [79:0] data, longint edge_number);
+    accepted_point entry;
+    int row;
+    int azimuth;
+    row = int'(data[69:64]);
+    azimuth = int'(data[59:48]);
+    if (row_last_azimuth[row] >= 0 && row_last_azimuth[row] - azimuth >= 1 && row_last_azimuth[row] - azimuth <= 2047
+        && order_expected < ORDER_ERRORS_MAX)
+      order_expected++;
+    row_last_azimuth[row] = azimuth;
+    entry.data = data;
+    entry.number = 10'(next_number[row]);
+    entry.accept_edge = 64'(edge_number);
+    row_points[row].push_back(entry);
+    if (row_points[row].size() > NUMBER_SPAN)
+      void'(row_points[row].pop_front());
+    next_number[row] = (next_number[row] + 1) % NUMBER_SPAN;
+  endfunction
+
+  function automatic accepted_point kept_point(int row, bit earlier, int index);
+    return earlier ? earlier_points[row][index] : row_points[row][index];
+  endfunction
+
+  function automatic int kept_count(int row, bit earlier);
+    return earlier ? earlier_points[row].size() : row_points[row].size();
+  endfunction
+
+  // Newest point of a row accepted before the given edge with this number,
+  // or with this slot alone
+  function automatic int named_point(int row, bit earlier, int number, longint before_edge, bit slot_only = 1'b0);
+    accepted_point entry;
+    for (int i = kept_count(row, earlier) - 1; i >= 0; i--) begin
+      entry = kept_point(row, earlier, i);
+      if (longint'(entry.accept_edge) < before_edge
+          && (slot_only ? entry.number[7:0] == 8'(number) : entry.number == 10'(number)))
+        return i;
+    end
+    return -1;
+  endfunction
+
+  // A BIST run empties every ring and restarts the point numbers. No point
+  // or query transfers during a run, so when either port opens after a low
+  // spell far longer than any write hold, the points so far are set apart.
+  localparam int RUN_LOW_CYCLES = 1000;
+  int ports_low_cycles = 0;
+
+  always @(negedge core_clk) begin
+    if (pt_ready === 1'b1 || qry_ready === 1'b1) begin
+      if (ports_low_cycles >= RUN_LOW_CYCLES)
+        forget_points();
+      ports_low_cycles = 0;
+    end else begin
+      ports_low_cycles++;
+    end
+  end
+
+  // ------------------------------------------------------------------
   // Scoreboard
   // Streams are matched to the oldest outstanding query with the same tag.
 
@@ -234,6 +327,7 @@ module knn_tb;
   localparam int MODE_CHECK = 0;
   localparam int MODE_ABORT = 1;
   localparam int MODE_FREE = 2;
+  localparam int MODE_NAMED = 3;
 
   logic [95:0] query_data [$];
   int query_first [$];
@@ -241,6 +335,7 @@ module knn_tb;
   int query_mode [$];
   int query_window [$];
   longint query_accept_edge [$];
+  int query_epoch [$];
   longint query_done_edge [$];
   int query_beats [$];
   bit query_aborted [$];
@@ -264,6 +359,7 @@ module knn_tb;
     query_mode.push_back(MODE_CHECK);
     query_window.push_back(0);
     query_accept_edge.push_back(-1);
+    query_epoch.push_back(0);
     query_done_edge.push_back(-1);
     query_beats.push_back(0);
     query_aborted.push_back(1'b0);
@@ -295,6 +391,7 @@ module knn_tb;
 
   function automatic void accept_query(int query, longint edge_number);
     query_accept_edge[query] = edge_number;
+    query_epoch[query] = point_epoch;
     query_window[query] = current_mark;
     if (verbose)
       note($sformatf("%s accepted at edge %0d", query_name(query), edge_number));
@@ -306,13 +403,14 @@ module knn_tb;
   endfunction
 
   // Compare one beat with the query's expected stream
-  function automatic void check_beat(int query, int index, logic [47:0] data, logic last);
+  function automatic void check_beat(int query, int index, logic [47:0] data, logic last, longint edge_number);
     logic [48:0] seen;
     bit expected_match;
     bit closing;
     seen = {last, data};
-    if (query_mode[query] == MODE_FREE) begin
+    if (query_mode[query] == MODE_FREE || query_mode[query] == MODE_NAMED) begin
       check_free_beat(query, index, data, last);
+      check_named_beat(query, index, data, edge_number);
       return;
     end
     expected_match = index < query_count[query] && seen == expect_beats[query_first[query] + index];
@@ -336,7 +434,7 @@ module knn_tb;
     wanted = int'(query_data[query][81:78]);
     if (wanted > 8)
       wanted = 8;
-    key = {data[29:0], data[39:38], data[37:30]};
+    key = {2'd0, data[27:0], data[39:38], data[37:30]};
     if (data == no_neighbor(query_data[query][95:88])) begin
       if (!last)
         error($sformatf("%s beat %0d: no-neighbor beat without res_last", query_name(query), index));
@@ -350,6 +448,66 @@ module knn_tb;
       error($sformatf("%s beat %0d: %s is out of order", query_name(query), index, beat_text(data, last)));
     end
     query_last_key[query] = key;
+  endfunction
+
+  // Find the point that a beat names by its lap and slot, and check the
+  // beat's distance and the point's azimuth against the query
+  int lap_resolved = 0;
+  int slot_misnamed = 0;
+
+  function automatic void check_named_beat(int query, int index, logic [47:0] data, longint edge_number);
+    logic [95:0] word;
+    accepted_point entry;
+    bit earlier;
+    int row;
+    int found;
+    int by_slot;
+    int later;
+    longint distance;
+    word = query_data[query];
+    if (data[39:38] == 2'd3)
+      return;
+    row = int'(word[87:82]) + int'(data[39:38]) - 1;
+    if (row < 0 || row > 63) begin
+      error($sformatf("%s beat %0d: %s names row %0d", query_name(query), index, beat_text(data, 1'b0), row));
+      return;
+    end
+    earlier = query_epoch[query] != point_epoch;
+    if (query_epoch[query] < point_epoch - 1)
+      error($sformatf("%s beat %0d: the query is from before two resets or BIST runs", query_name(query), index));
+    found = named_point(row, earlier, int'({data[29:28], data[37:30]}), edge_number);
+    if (found < 0) begin
+      error($sformatf("%s beat %0d: %s names no point of row %0d accepted before it",
+                      query_name(query), index, beat_text(data, 1'b0), row));
+      return;
+    end
+    entry = kept_point(row, earlier, found);
+
+    // Hold the bench to the limit of the numbering rule
+    later = 0;
+    for (int i = 0; i < kept_count(row, earlier); i++)
+      if (longint'(kept_point(row, earlier, i).accept_edge) > query_accept_edge[query]
+          && longint'(kept_point(row, earlier, i).accept_edge) < edge_number)
+        later++;
+    if (later >= NUMBER_RULE_LIMIT)
+      error($sformatf("%s beat %0d: %0d points of row %0d came between the query and the beat, beyond the numbering rule",
+                      query_name(query), index, later, row));
+
+    distance = squared_distance(entry.data, word);
+    if (distance != longint'(data[27:0]))
+      error($sformatf("%s beat %0d: %s names point %0d of row %0d (azimuth %0d) at distance %0d",
+                      query_name(query), index, beat_text(data, 1'b0), entry.number, row, entry.data[59:48], distance));
+    if (azimuth_offset(int'(entry.data[59:48]), int'(word[59:48])) > int'(word[71:60])
+        || azimuth_offset(int'(entry.data[59:48]), int'(word[59:48])) < -int'(word[71:60]))
+      error($sformatf("%s beat %0d: %s names point %0d of row %0d at azimuth %0d, outside the window",
+                      query_name(query), index, beat_text(data, 1'b0), entry.number, row, entry.data[59:48]));
+    by_slot = named_point(row, earlier, int'(data[37:30]), edge_number, 1'b1);
+    if (by_slot != found) begin
+      lap_resolved++;
+      if (squared_distance(kept_point(row, earlier, by_slot).data, word) != longint'(data[27:0]))
+        slot_misnamed++;
+    end
+    beats_named++;
   endfunction
 
   function automatic void take_beat(logic [47:0] data, logic last, longint edge_number);
@@ -377,7 +535,7 @@ module knn_tb;
         stream_open = 1'b0;
       return;
     end
-    check_beat(open_query, open_index, data, last);
+    check_beat(open_query, open_index, data, last, edge_number);
     beats_checked++;
     query_beats[open_query]++;
     open_index++;
@@ -424,6 +582,7 @@ module knn_tb;
   localparam int READY_ON = 0;
   localparam int READY_STALL = 1;
   localparam int READY_HOLD = 2;
+  localparam int READY_OFF = 3;
 
   int ready_mode = READY_ON;
   int stall_left = 0;
@@ -451,6 +610,8 @@ module knn_tb;
       case (ready_mode)
         READY_ON:
           res_ready = 1'b1;
+        READY_OFF:
+          res_ready = 1'b0;
         READY_HOLD: begin
           if (!holding && stream_open && open_query >= 0 && res_valid && !res_last) begin
             holding = 1'b1;
@@ -513,6 +674,8 @@ module knn_tb;
         finish_run();
     end
     pt_valid = 1'b0;
+    if (!domain_reset)
+      record_point(data, core_edges);
     point_wait_last = waited;
     if (verbose)
       note($sformatf("point row=%0d azimuth=%0d accepted after %0d waits", data[69:64], data[59:48], waited));
@@ -605,6 +768,20 @@ module knn_tb;
     ahb_read(address, data);
     if (data !== expected)
       error($sformatf("%s: read of 0x%03h gave 0x%08h, expected 0x%08h", what, address, data, expected));
+  endtask
+
+  // Read ORDER_ERRORS against an expected count, which must also be the
+  // count that the bench works out from the points it has sent
+  task automatic check_order_errors(int expected, string what);
+    logic [31:0] data;
+    ahb_read(REG_ORDER_ERRORS, data);
+    order_reads++;
+    if (data !== 32'(expected))
+      error($sformatf("%s: ORDER_ERRORS reads %0d, expected %0d", what, data, expected));
+    else if (verbose)
+      note($sformatf("%s: ORDER_ERRORS reads %0d", what, data));
+    if (expected != order_expected)
+      error($sformatf("%s: expects %0d step-backs, but the points sent give %0d", what, expected, order_expected));
   endtask
 
   task automatic ahb_idle(int cycles);
@@ -745,7 +922,7 @@ module knn_tb;
           else
             add_expect(query, records[record_count][47:0], records[record_count][48]);
         end
-        OP_POINT, OP_DRAIN, OP_SETTLE, OP_MARK, OP_GAP: ;
+        OP_POINT, OP_DRAIN, OP_SETTLE, OP_MARK, OP_GAP, OP_ORDER: ;
         default: begin
           error($sformatf("%s record %0d: unknown opcode %02h or no END record", path, record_count, records[record_count][127:120]));
           finish_run();
@@ -789,6 +966,11 @@ module knn_tb;
           wait_cycles(argument);
         OP_GAP:
           wait_cycles(argument);
+        OP_ORDER: begin
+          wait_drain();
+          wait_cycles(40);
+          check_order_errors(argument, $sformatf("ORDER record %0d", cursor - 1));
+        end
         OP_MARK: begin
           current_mark = argument;
           mark_edge[argument] = core_edges;
@@ -836,6 +1018,7 @@ module knn_tb;
   // Memory BIST
 
   int bist_worst = 0;
+  int bist_last = 0;
 
   task automatic read_fail_bits(output logic [79:0] fails);
     logic [31:0] word;
@@ -891,6 +1074,7 @@ module knn_tb;
       end
     end
     cycles = int'(done_edge - start_edge);
+    bist_last = cycles;
     if (done_edge - limit_edge > BIST_CYCLE_LIMIT)
       error($sformatf("%s: BIST took %0d cycles", what, done_edge - limit_edge));
     read_fail_bits(fails);
@@ -934,6 +1118,69 @@ module knn_tb;
     data[87:82] = 6'(row);
     data[95:88] = tag;
     return data;
+  endfunction
+
+  function automatic logic [79:0] make_point(int row, int azimuth, int reach = 3000, int x_offset = 0);
+    logic [79:0] data;
+    data = '0;
+    data[15:0] = 16'(x_offset + random_range(-reach, reach));
+    data[31:16] = 16'(random_range(-reach, reach));
+    data[47:32] = 16'(random_range(-reach, reach));
+    data[59:48] = 12'(azimuth);
+    data[69:64] = 6'(row);
+    return data;
+  endfunction
+
+  function automatic void place_query(int query, int reach = 3000);
+    query_data[query][15:0] = 16'(random_range(-reach, reach));
+    query_data[query][31:16] = 16'(random_range(-reach, reach));
+    query_data[query][47:32] = 16'(random_range(-reach, reach));
+  endfunction
+
+  // Work out a query's stream from the points sent. This holds only where
+  // each searched row is one revolution of at most 240 points with no more
+  // than max_points of them in the window, so every point in the window is
+  // a candidate.
+  function automatic void expect_from_points(int query);
+    logic [95:0] word;
+    logic [39:0] keys [$];
+    accepted_point entry;
+    int row;
+    int in_window;
+    int wanted;
+    int offset;
+    word = query_data[query];
+    for (int lane = 0; lane < 3; lane++) begin
+      row = int'(word[87:82]) + lane - 1;
+      if (row < 0 || row > 63)
+        continue;
+      if (row_points[row].size() > 240)
+        error($sformatf("bench: row %0d holds %0d points, too many to work out %s", row, row_points[row].size(), query_name(query)));
+      in_window = 0;
+      for (int i = 0; i < row_points[row].size(); i++) begin
+        entry = row_points[row][i];
+        if (i > 0 && entry.data[59:48] < row_points[row][i - 1].data[59:48])
+          error($sformatf("bench: row %0d is not one revolution, cannot work out %s", row, query_name(query)));
+        offset = azimuth_offset(int'(entry.data[59:48]), int'(word[59:48]));
+        if (offset <= int'(word[71:60]) && offset >= -int'(word[71:60])) begin
+          keys.push_back({28'(squared_distance(entry.data, word)), 2'(lane), entry.number[7:0], entry.number[9:8]});
+          in_window++;
+        end
+      end
+      if (in_window > int'(word[77:72]))
+        error($sformatf("bench: row %0d has %0d points in the window of %s", row, in_window, query_name(query)));
+    end
+    keys.sort();
+    wanted = int'(word[81:78]) > 8 ? 8 : int'(word[81:78]);
+    if (wanted == 0 || keys.size() == 0) begin
+      add_expect(query, no_neighbor(word[95:88]), 1'b1);
+      return;
+    end
+    if (wanted > keys.size())
+      wanted = keys.size();
+    for (int i = 0; i < wanted; i++)
+      add_expect(query, result_beat(word[95:88], int'(keys[i][11:10]), int'({keys[i][1:0], keys[i][9:2]}), longint'(keys[i][39:12])),
+                 i == wanted - 1);
   endfunction
 
   // A query on empty rings returns the no-neighbor beat
@@ -1143,12 +1390,9 @@ module knn_tb;
     int query;
     bit used [4096];
     logic [79:0] points [40];
+    int numbers [40];
     logic [79:0] point;
     logic [7:0] tag;
-    int dx;
-    int dy;
-    int dz;
-    longint distance;
     on_row = 0;
     last_azimuth = 0;
     for (int i = 0; i < 4096; i++)
@@ -1210,6 +1454,7 @@ module knn_tb;
       points[i][59:48] = 12'(azimuth);
       points[i][69:64] = 6'(burst_row);
       send_point(points[i]);
+      numbers[i] = int'(row_points[burst_row][row_points[burst_row].size() - 1].number);
       if (i < 16 && point_wait_last > FIRST_WRITES_BOUND)
         error($sformatf("burst point %0d to row %0d waited %0d cycles, but the first 16 writes during a search must not wait for it",
                         i, burst_row, point_wait_last));
@@ -1225,14 +1470,8 @@ module knn_tb;
       query = new_query(make_query(search_row, tag, 8, int'(points[i][59:48])));
       query_data[query][71:60] = 12'd0;
       query_data[query][77:72] = 6'd63;
-      query_data[query][15:0] = 16'(random_range(-3000, 3000));
-      query_data[query][31:16] = 16'(random_range(-3000, 3000));
-      query_data[query][47:32] = 16'(random_range(-3000, 3000));
-      dx = int'($signed(points[i][15:0])) - int'($signed(query_data[query][15:0]));
-      dy = int'($signed(points[i][31:16])) - int'($signed(query_data[query][31:16]));
-      dz = int'($signed(points[i][47:32])) - int'($signed(query_data[query][47:32]));
-      distance = longint'(dx) * dx + longint'(dy) * dy + longint'(dz) * dz;
-      add_expect(query, {tag, 2'(burst_row - search_row + 1), 8'(on_row + i), 30'(distance)}, 1'b1);
+      place_query(query);
+      add_expect(query, result_beat(tag, burst_row - search_row + 1, numbers[i], squared_distance(points[i], query_data[query])), 1'b1);
       send_query(query);
     end
     wait_drain();
@@ -1301,12 +1540,108 @@ module knn_tb;
     wait_drain();
   endtask
 
+  // Retire the queries cut by a BIST start and compare DROPPED with the
+  // number that got no beat
+  task automatic check_dropped(string what);
+    int dropped;
+    logic [31:0] word;
+    settle_cut_queries(dropped);
+    queries_dropped += dropped;
+    ahb_read(REG_DROPPED, word);
+    if (word !== 32'(dropped > 65535 ? 65535 : dropped))
+      error($sformatf("%s: DROPPED reads %0d, %0d queries got no beat", what, word, dropped));
+    note($sformatf("%s dropped %0d queries, DROPPED reads %0d", what, dropped, word));
+  endtask
+
+  // Start BIST while points for the border rows 7 and 8 wait behind long
+  // searches on both copies of each row. The first point on each row after
+  // the run must be number 0 in its owner ring and in its halo copy.
+  task automatic bist_drops_border_writes();
+    longint start_edge;
+    int cycles;
+    int query;
+    int sent;
+    int azimuth;
+    bit start_now;
+    bit started;
+
+    // Fill both rows so that searches on them run long
+    note("BIST start with points for rows 7 and 8 queued behind searches");
+    for (int i = 0; i < 100; i++)
+      for (int row = 7; row <= 8; row++)
+        send_point(make_point(row, 39 * i + 3 * (row - 7)));
+    wait_cycles(40);
+
+    // Two long searches on each row, so both engines of partitions 0 and 1
+    // hold the owner ring and the halo copy
+    for (int i = 0; i < 4; i++) begin
+      query = new_query(make_query(7 + i % 2, free_tag(120 + i), 8, random_range(0, 4095)));
+      query_data[query][71:60] = 12'd2047;
+      query_data[query][77:72] = 6'd63;
+      query_mode[query] = MODE_FREE;
+      send_query(query);
+    end
+    wait_cycles(12);
+
+    // Burst until a point has to wait for the queued writes, then START
+    start_now = 1'b0;
+    started = 1'b0;
+    sent = 0;
+    fork
+      begin
+        for (int i = 0; i < 64 && !started; i++) begin
+          send_point(make_point(7 + i % 2, 3970 + i / 2 + 3 * (i % 2)));
+          sent++;
+          if (point_wait_last >= 8 && !start_now) begin
+            note($sformatf("burst point %0d waited %0d cycles, starting BIST", i, point_wait_last));
+            start_now = 1'b1;
+          end
+        end
+        if (!start_now)
+          error("no burst point to rows 7 and 8 waited behind the searches, so none was queued at the BIST start");
+        start_now = 1'b1;
+      end
+      begin
+        wait (start_now);
+        start_bist(start_edge);
+        started = 1'b1;
+        wait_bist(start_edge, "BIST with border points queued", cycles);
+        if (cycles > bist_worst)
+          bist_worst = cycles;
+      end
+    join
+    check_dropped("BIST with border points queued");
+    note($sformatf("%0d burst points sent, %0d accepted after the run", sent, row_points[7].size() + row_points[8].size()));
+
+    // One point on each border row after the run, the burst's last one
+    // included if it was accepted only then
+    for (int row = 7; row <= 8; row++)
+      if (row_points[row].size() == 0) begin
+        azimuth = row_points[15 - row].size() > 0 ? int'(row_points[15 - row][0].data[59:48]) + 40 : random_range(0, 4095);
+        send_point(make_point(row, azimuth));
+      end
+    if (row_points[7].size() != 1 || row_points[8].size() != 1)
+      error($sformatf("bench: rows 7 and 8 hold %0d and %0d points after the run, not one each",
+                      row_points[7].size(), row_points[8].size()));
+    wait_cycles(40);
+
+    // Search both copies of each point from rows 6 to 9
+    azimuth = int'(row_points[7][0].data[59:48]);
+    for (int row = 6; row <= 9; row++) begin
+      query = new_query(make_query(row, free_tag(130 + row), 8, azimuth));
+      query_data[query][71:60] = 12'd1000;
+      query_data[query][77:72] = 6'd63;
+      place_query(query);
+      expect_from_points(query);
+      send_query(query);
+    end
+    wait_drain();
+  endtask
+
   // BIST in mid-traffic, back to back and with stuck bits
   task automatic run_bist_test();
     longint start_edge;
     int cycles;
-    int dropped;
-    logic [31:0] word;
 
     load_case("bist");
     free_marks[1] = 1'b1;
@@ -1339,14 +1674,9 @@ module knn_tb;
     join
 
     // Count the queries that the start dropped
-    settle_cut_queries(dropped);
-    queries_dropped += dropped;
+    check_dropped("BIST in mid-traffic");
     if (hold_query < 0 || !query_aborted[hold_query])
       error($sformatf("the stream under way at the BIST start (query %0d) was not closed by a no-neighbor beat", hold_query));
-    ahb_read(REG_DROPPED, word);
-    if (word !== 32'(dropped > 65535 ? 65535 : dropped))
-      error($sformatf("DROPPED reads %0d, %0d queries got no beat", word, dropped));
-    note($sformatf("BIST in mid-traffic dropped %0d queries, DROPPED reads %0d", dropped, word));
 
     // Queries and points after BIST
     play(0);
@@ -1371,7 +1701,112 @@ module knn_tb;
     flood_after_bist();
     clear_faults();
     run_bist("clean run after the faults");
+    bist_drops_border_writes();
     figure("bist_cycles", $sformatf("%0d", bist_worst));
+  endtask
+
+  // Send points with the given azimuths to one row
+  task automatic send_sweep(int row, int azimuths [$]);
+    foreach (azimuths[i])
+      send_point(make_point(row, azimuths[i]));
+  endtask
+
+  // Read ORDER_ERRORS every hclk cycle from now on. Reads from the given
+  // one on must show the expected count, and earlier reads either that or
+  // the earlier value.
+  task automatic watch_order_errors(int earlier, int expected, int from_read, int reads, string what);
+    logic [31:0] data;
+    for (int read = 1; read <= reads; read++) begin
+      ahb_read(REG_ORDER_ERRORS, data);
+      order_reads++;
+      if (data !== 32'(expected) && (read >= from_read || data !== 32'(earlier)))
+        error($sformatf("%s: read %0d of ORDER_ERRORS gave %0d, expected %0d", what, read, data, expected));
+    end
+  endtask
+
+  // Step-back count: two sweeps interleaved on an inner and a border row,
+  // steps of 2047 and 2048, and a dense row through azimuth 0
+  task automatic order_errors_register();
+    int first [$];
+    int second [$];
+    int sweep [$];
+    logic [31:0] data;
+    realtime entry_time;
+
+    note("ORDER_ERRORS with two sweeps interleaved on rows 20 and 15");
+    check_order_errors(0, "ORDER_ERRORS before any point");
+    for (int i = 0; i < 24; i++) begin
+      first.push_back(100 + 40 * i);
+      first.push_back(1100 + 40 * i);
+      second.push_back(3000 + 30 * i);
+      second.push_back(2200 + 30 * i);
+    end
+    send_sweep(20, first);
+    send_sweep(15, second);
+    wait_cycles(40);
+
+    // Row 20 steps back 960 before each of its last 23 first-sweep points,
+    // row 15 steps back 800 before each of its 24 second-sweep points, and
+    // the halo copy of row 15 adds nothing
+    check_order_errors(47, "two interleaved sweeps");
+
+    // Steps back of 2047 and 853 count, 2048, 0 and a rise to 4000 do not
+    sweep = '{3000, 953, 3001, 953, 953, 100, 4000};
+    send_sweep(33, sweep);
+    wait_cycles(40);
+    check_order_errors(49, "steps of 2047 and 2048");
+
+    // A dense row through azimuth 0 and a sparse new revolution add nothing
+    sweep.delete();
+    for (int azimuth = 4070; azimuth < 4096 + 30; azimuth++)
+      sweep.push_back(azimuth % 4096);
+    sweep.push_back(3000);
+    sweep.push_back(500);
+    send_sweep(41, sweep);
+    wait_cycles(40);
+    check_order_errors(49, "a dense row through azimuth 0");
+
+    // hresetn keeps the count. It must read again from the seventh read,
+    // whose data phase starts six hclk cycles after the first edge with
+    // hresetn high.
+    note("hresetn alone with ORDER_ERRORS at 49");
+    pulse_ahb_reset(2);
+    watch_order_errors(0, 49, 7, 12, "ORDER_ERRORS after hresetn");
+
+    // A core reset clears the count within 6 hclk cycles of entering reset.
+    // Reads are judged from 7.5 hclk cycles after the entry, because the
+    // entry falls anywhere inside an hclk cycle.
+    note("core_rst_n alone with ORDER_ERRORS at 49");
+    fork
+      pulse_core_reset(8);
+      begin
+        wait (domain_reset);
+        entry_time = $realtime;
+        ahb_align();
+        while (domain_reset || $realtime - entry_time < 14.0 * hclk_ns) begin
+          ahb_read(REG_ORDER_ERRORS, data);
+          order_reads++;
+          if ($realtime - entry_time >= 7.5 * hclk_ns && data !== 32'h0)
+            error($sformatf("ORDER_ERRORS reads %0d %0.1f ns after the core domain entered reset", data, $realtime - entry_time));
+          else if (data !== 32'h0 && data !== 32'd49)
+            error($sformatf("ORDER_ERRORS reads %0d during a core reset", data));
+        end
+      end
+    join
+    wait_core_reset_exit();
+    wait_cycles(8);
+    check_order_errors(0, "ORDER_ERRORS after a core reset");
+
+    // A BIST run clears the count
+    sweep = '{2000, 1000, 1500, 900, 3000, 2500};
+    send_sweep(50, sweep);
+    wait_cycles(40);
+    check_order_errors(3, "three steps back after the core reset");
+    run_bist("run with ORDER_ERRORS at 3");
+    while (!pt_ready)
+      wait_cycles(1);
+    wait_cycles(2);
+    check_order_errors(0, "ORDER_ERRORS after a BIST run");
   endtask
 
   // Register map, qualification and read-only bits
@@ -1453,6 +1888,7 @@ module knn_tb;
     bist_worst = first_cycles > second_cycles ? first_cycles : second_cycles;
     ahb_expect(REG_ID, ID_VALUE, "ID after BIST");
     ahb_expect(REG_DROPPED, 32'h0, "DROPPED after BIST without traffic");
+    order_errors_register();
   endtask
 
   // ------------------------------------------------------------------
@@ -1520,19 +1956,10 @@ module knn_tb;
     int query;
     int row;
     int azimuth;
-    int dx;
-    int dy;
-    int dz;
-    longint distance;
     logic [7:0] tag;
     row = 8 * random_range(0, 7) + random_range(2, 5);
     azimuth = random_range(0, 4095);
-    point = '0;
-    point[15:0] = 16'(random_range(-3000, 3000));
-    point[31:16] = 16'(random_range(-3000, 3000));
-    point[47:32] = 16'(random_range(-3000, 3000));
-    point[59:48] = 12'(azimuth);
-    point[69:64] = 6'(row);
+    point = make_point(row, azimuth);
     pulse_core_reset(8);
     wait_core_reset_exit();
     note("point and query in the first cycle after the core reset");
@@ -1546,16 +1973,10 @@ module knn_tb;
     // Ask for the point, with the expected beat worked out here
     tag = free_tag(9);
     query = new_query(make_query(row, tag, 8, azimuth));
-    query_data[query][15:0] = 16'(random_range(-3000, 3000));
-    query_data[query][31:16] = 16'(random_range(-3000, 3000));
-    query_data[query][47:32] = 16'(random_range(-3000, 3000));
-    dx = int'($signed(point[15:0])) - int'($signed(query_data[query][15:0]));
-    dy = int'($signed(point[31:16])) - int'($signed(query_data[query][31:16]));
-    dz = int'($signed(point[47:32])) - int'($signed(query_data[query][47:32]));
-    distance = longint'(dx) * dx + longint'(dy) * dy + longint'(dz) * dz;
-    if (distance > 30'h3FFF_FFFF)
-      distance = 30'h3FFF_FFFF;
-    add_expect(query, {tag, 2'd1, 8'd0, 30'(distance)}, 1'b1);
+    place_query(query);
+    if (row_points[row].size() != 1)
+      error($sformatf("the point sent right after the core reset is not the only point of row %0d", row));
+    expect_from_points(query);
     send_query(query);
     wait_drain();
   endtask
@@ -1714,6 +2135,100 @@ module knn_tb;
     wait_drain();
   endtask
 
+  // Ask for each point of the given rows with a zero window
+  task automatic ask_for_points(int rows [3], string what);
+    int query;
+    note($sformatf("asking for the points of rows %0d, %0d and %0d %s", rows[0], rows[1], rows[2], what));
+    for (int r = 0; r < 3; r++)
+      for (int i = 0; i < row_points[rows[r]].size(); i++) begin
+        query = new_query(make_query(rows[r], free_tag(60 + 8 * r + i), 8, int'(row_points[rows[r]][i].data[59:48])));
+        query_data[query][71:60] = 12'd0;
+        query_data[query][77:72] = 6'd63;
+        place_query(query);
+        expect_from_points(query);
+        send_query(query);
+      end
+    wait_drain();
+  endtask
+
+  // Load points after a finished run and pulse hresetn alone. No run may
+  // start, so the points stay where they were.
+  task automatic ahb_reset_keeps_points();
+    int rows [3];
+    int azimuth;
+    int low_cycles;
+    note("points after a finished run, then hresetn alone");
+    for (int r = 0; r < 3; r++) begin
+      rows[r] = 8 * random_range(0, 7) + 1 + 2 * r;
+      azimuth = random_range(0, 3000);
+      for (int i = 0; i < 4; i++)
+        send_point(make_point(rows[r], azimuth + 300 * i));
+    end
+    wait_cycles(40);
+    ask_for_points(rows, "before hresetn");
+
+    // Watch the ports across the reset while STATUS is read
+    low_cycles = 0;
+    fork
+      for (int cycle = 0; cycle < 600; cycle++) begin
+        if (!qry_ready || !pt_ready)
+          low_cycles++;
+        wait_cycles(1);
+      end
+      begin
+        wait_cycles(random_range(20, 60));
+        pulse_ahb_reset(2);
+        repeat (20)
+          ahb_expect(REG_STATUS, 32'h0, "STATUS after hresetn following a finished run");
+      end
+    join
+    if (low_cycles > 0)
+      error($sformatf("qry_ready or pt_ready low for %0d cycles around an hresetn on an idle block", low_cycles));
+    ask_for_points(rows, "after hresetn");
+  endtask
+
+  // Cut a run that must find one failing macro with a core reset at points
+  // through the run. The run starts again after the reset and reports
+  // exactly the injected fault, however far the cut run had got.
+  task automatic core_reset_cuts_bist(int run_cycles);
+    int fractions [4] = '{10, 40, 70, 95};
+    longint start_edge;
+    longint exit_edge;
+    int cycles;
+    int redone;
+    string what;
+
+    // A bridge shows only in the checkerboard background, late in the run
+    add_fault(3, 6, 29, 1'b0, -1, FAULT_BRIDGE);
+    foreach (fractions[i]) begin
+      what = $sformatf("core reset %0d%% into a run with macro 36 failing", fractions[i]);
+      note(what);
+      start_bist(start_edge);
+      fork
+        begin
+          while (core_edges < start_edge + longint'(run_cycles * fractions[i] / 100))
+            wait_cycles(1);
+          pulse_core_reset(8);
+          wait_core_reset_exit();
+          exit_edge = core_edges;
+          wait_cycles(20);
+          if (qry_ready || pt_ready)
+            error($sformatf("%s: qry_ready=%0b pt_ready=%0b 20 cycles after the reset, while the run starts again",
+                            what, qry_ready, pt_ready));
+        end
+        wait_bist(start_edge, what, cycles);
+      join
+      redone = int'(start_edge + cycles - exit_edge);
+      note($sformatf("%s: BIST_DONE %0d cycles after the core reset ended, a whole run takes %0d", what, redone, run_cycles));
+      if (redone < run_cycles - 100)
+        error($sformatf("%s: BIST_DONE came %0d cycles after the core reset, too soon for a whole run of %0d cycles",
+                        what, redone, run_cycles));
+    end
+    clear_faults();
+    send_empty_query(random_range(0, 63), free_tag(11));
+    wait_drain();
+  endtask
+
   task automatic run_resets();
     load_case("resets");
     free_marks[2] = 1'b1;
@@ -1744,6 +2259,8 @@ module knn_tb;
     play(0);
     wait_drain();
     run_bist("first START after both resets");
+    ahb_reset_keeps_points();
+    core_reset_cuts_bist(bist_last);
 
     // Ports in the first cycle after a core reset
     first_cycle_after_core_reset();
@@ -1771,6 +2288,104 @@ module knn_tb;
     ahb_reset_left_run();
     for (int offset = 0; offset <= 6; offset++)
       ahb_reset_at_bist_end(offset);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Point numbers
+
+  int row5_azimuth = 0;
+
+  // Send further points to row 5, continuing its sweep. Points far from
+  // the origin give distances that no nearer point shares.
+  task automatic extend_row5(int count, int reach);
+    for (int i = 0; i < count; i++) begin
+      row5_azimuth = (row5_azimuth + 13) % 4096;
+      send_point(make_point(5, row5_azimuth, reach));
+    end
+  endtask
+
+  // Queries on row 5 wait in the queue and their results are held with
+  // res_ready low while further points come. The numbering rule holds
+  // while fewer than 768 points of a row come between a query and its
+  // beats, and no round here sends more than 300.
+  task automatic numbers_round(int further);
+    int query;
+    note($sformatf("six queries on row 5 held back, then %0d further points", further));
+    ready_mode = READY_OFF;
+    for (int i = 0; i < 6; i++) begin
+      query = new_query(make_query(5, free_tag(16 * i + further % 16), random_range(1, 15), random_range(0, 4095)));
+      query_data[query][71:60] = 12'(i < 2 ? 2047 : random_range(8, 400));
+      query_data[query][77:72] = 6'(i < 2 ? 63 : random_range(1, 63));
+      place_query(query, i == 5 ? 32767 : 3000);
+      query_mode[query] = MODE_NAMED;
+      send_query(query);
+    end
+    extend_row5(further, 3000);
+    wait_cycles(40);
+    ready_mode = READY_STALL;
+    stall_left = random_range(1, 10);
+    wait_drain();
+    ready_mode = READY_ON;
+  endtask
+
+  // One query on row 5 has its stream held after the first beat while 300
+  // further points come. Every slot of a held beat has then been written
+  // again, so only the lap bits name the point. Rows 4 and 6 lie far
+  // away, so every beat comes from row 5.
+  task automatic lap_resolves_slot();
+    int query;
+    int resolved_before;
+    int misnamed_before;
+    note("one stream held while 300 further points rewrite every slot");
+    ready_mode = READY_HOLD;
+    holding = 1'b0;
+    query = new_query(make_query(5, free_tag(250), 8, int'(row_points[5][row_points[5].size() - 60].data[59:48])));
+    query_data[query][71:60] = 12'd300;
+    query_data[query][77:72] = 6'd63;
+    place_query(query, 1000);
+    query_mode[query] = MODE_NAMED;
+    send_query(query);
+    for (int waited = 0; !holding; waited++) begin
+      if (waited == 1000) begin
+        error("the stream of the query on row 5 did not start");
+        break;
+      end
+      wait_cycles(1);
+    end
+    resolved_before = lap_resolved;
+    misnamed_before = slot_misnamed;
+    extend_row5(300, 32767);
+    wait_cycles(40);
+    holding = 1'b0;
+    ready_mode = READY_ON;
+    wait_drain();
+    if (query_beats[query] < 4 || slot_misnamed - misnamed_before != query_beats[query] - 1)
+      error($sformatf("%s got %0d beats, of which %0d named a point whose slot had been written again and %0d a point that the slot alone misses",
+                      query_name(query), query_beats[query], lap_resolved - resolved_before, slot_misnamed - misnamed_before));
+    else
+      note($sformatf("the lap bits named the right point in all %0d held beats, the slot alone in none", query_beats[query] - 1));
+  endtask
+
+  task automatic run_numbers();
+    point_wait_limit = 3000;
+
+    // Fill rows 4 and 6 a little and row 5 with exactly 256 points, so its
+    // head is back at slot 0 and the next point is number 256
+    note("filling row 5 with 256 points");
+    for (int i = 0; i < 24; i++) begin
+      send_point(make_point(4, 170 * i + 5, 3000, 20000));
+      send_point(make_point(6, 170 * i + 11, 3000, 20000));
+    end
+    for (int i = 0; i < 256; i++)
+      send_point(make_point(5, 16 * i, i % 37 == 0 ? 32767 : 3000));
+    row5_azimuth = 16 * 255;
+    wait_cycles(40);
+
+    numbers_round(17);
+    numbers_round(random_range(17, 300));
+    numbers_round(300);
+    lap_resolves_slot();
+    note($sformatf("numbers: %0d beats named their point, %0d only by the lap bits", beats_named, lap_resolved));
   endtask
 
   // ------------------------------------------------------------------
@@ -1802,11 +2417,18 @@ module knn_tb;
       "bist":         run_bist_test();
       "resets":       run_resets();
       "backpressure": run_backpressure();
-      "burst":        run_burst();
+      "burst":        begin
+                        run_burst();
+                        note("core reset to empty the rings for the point number run");
+                        pulse_core_reset(8);
+                        wait_core_reset_exit();
+                        run_numbers();
+                      end
       "rows":         run_plain("rows");
       "edge":         play_in_every_partition("edge");
       "column":       run_column();
       "registers":    run_registers();
+      "sweeps":       run_plain("sweeps");
       default:        error($sformatf("unknown test %s", test_name));
     endcase
 

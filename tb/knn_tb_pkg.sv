@@ -11,12 +11,14 @@ package knn_tb_pkg;
   localparam logic [7:0] OP_SETTLE = 8'h05;
   localparam logic [7:0] OP_MARK   = 8'h06;
   localparam logic [7:0] OP_GAP    = 8'h07;
+  localparam logic [7:0] OP_ORDER  = 8'h08;
 
   // Register map
   localparam logic [11:0] REG_ID      = 12'h000;
   localparam logic [11:0] REG_CTRL    = 12'h008;
   localparam logic [11:0] REG_STATUS  = 12'h00C;
   localparam logic [11:0] REG_DROPPED = 12'h010;
+  localparam logic [11:0] REG_ORDER_ERRORS = 12'h014;
   localparam logic [11:0] REG_FAIL0   = 12'h020;
   localparam logic [11:0] REG_FAIL1   = 12'h024;
   localparam logic [11:0] REG_FAIL2   = 12'h028;
@@ -29,6 +31,9 @@ package knn_tb_pkg;
   localparam int STATUS_CORE_RESET = 3;
 
   localparam int BIST_CYCLE_LIMIT = 30000;
+
+  localparam longint DISTANCE_MAX = (64'd1 << 28) - 1;
+  localparam int ORDER_ERRORS_MAX = 65535;
 
   // Faults seen by the SRAM model
   // The model compares partition and ring with the numbers in its own
@@ -64,12 +69,35 @@ package knn_tb_pkg;
 
   // Result beat fields
   function automatic logic [47:0] no_neighbor(logic [7:0] tag);
-    return {tag, 2'd3, 8'd0, 30'd0};
+    return {tag, 2'd3, 8'd0, 2'd0, 28'd0};
+  endfunction
+
+  function automatic logic [47:0] result_beat(logic [7:0] tag, int row_offset, int number, longint distance);
+    if (distance > DISTANCE_MAX)
+      distance = DISTANCE_MAX;
+    return {tag, 2'(row_offset), 8'(number), 2'(number >> 8), 28'(distance)};
+  endfunction
+
+  // Squared distance of a point from a query, each difference on 17 bits
+  function automatic longint squared_distance(logic [79:0] point, logic [95:0] query);
+    longint total;
+    longint difference;
+    total = 0;
+    for (int axis = 0; axis < 3; axis++) begin
+      difference = longint'($signed(point[16 * axis +: 16])) - longint'($signed(query[16 * axis +: 16]));
+      total += difference * difference;
+    end
+    return total > DISTANCE_MAX ? DISTANCE_MAX : total;
+  endfunction
+
+  // Signed azimuth step from a query to a point
+  function automatic int azimuth_offset(int azimuth, int query_azimuth);
+    return int'($signed(12'(azimuth - query_azimuth)));
   endfunction
 
   function automatic string beat_text(logic [47:0] data, logic last);
-    return $sformatf("tag=%02h row_offset=%0d slot=%0d distance=%0d last=%0b",
-                     data[47:40], data[39:38], data[37:30], data[29:0], last);
+    return $sformatf("tag=%02h row_offset=%0d slot=%0d lap=%0d distance=%0d last=%0b",
+                     data[47:40], data[39:38], data[37:30], data[29:28], data[27:0], last);
   endfunction
 
   function automatic string query_text(logic [95:0] data);

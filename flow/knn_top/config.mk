@@ -11,7 +11,7 @@ KNN_PART_VIEWS ?= $(PROJECT_ROOT)/build/flow/knn_part/views
 # Sources. The partition is a hardened black box, known only by the Liberty
 # view that synthesis reads, so its RTL stays out.
 KNN_TOP_RTL = knn_clock_gate.v knn_clock_mux.v knn_sync.v knn_reset_sync.v \
-  knn_ingress.v knn_dispatch.v knn_collect.v knn_regs.v knn_mbist_ctrl.v knn_top.v
+  knn_ingress.v knn_dispatch.v knn_collect.v knn_regs.v knn_mbist_ctrl.v knn_order_count.v knn_top.v
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/,$(KNN_TOP_RTL))
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/knn_top.flow.sdc
 

@@ -100,13 +100,14 @@ proc spread_pins { names from to y } {
 }
 
 # Place every pin on the south edge, which faces the spine: ring writes and
-# queries west, results east, reset, BIST and test around the clock.
+# queries west, results east, reset, BIST, order flag and test around the clock.
 suppress_message PPL 70
 set middle [expr {($core_lx + $core_ux) / 2.0}]
 set write_pins [ports_matching $block {pw_*}]
 set query_pins [ports_matching $block {pq_*}]
 set result_pins [ports_matching $block {pr_*}]
-set bist_pins [concat [ports_matching $block rst_n] [ports_matching $block {mbist_*}]]
+set bist_pins [concat [ports_matching $block rst_n] [ports_matching $block {mbist_*}] \
+  [ports_matching $block order_error]]
 set test_pins [ports_matching $block {scan_*}]
 
 spread_pins [concat $write_pins $query_pins] [expr {$core_lx + 4.0}] \
