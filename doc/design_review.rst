@@ -80,7 +80,7 @@ named in its row.
      - A row with 100 points a revolution keeps 2.4 revolutions in its 240 searched entries. The binary search for azimuth 2870 lands on a point one revolution old, and widening stays there, missing the current points. With one whole revolution stored, widening stopped at the ring's ends and missed the points across the seam.
      - high
      - The ring controller tracks revolutions and the lane searches only the newest one: at most two revolutions are searched, entries a turn old are stale, keys count from the newest azimuth, and a window across the seam is widened from both sides of the seam.
-     - ``sweeps`` (sparse rows of two to five revolutions, the worked example of the interface specification)
+     - ``sweeps`` (sparse rows of two to five revolutions, the worked example of the interface specification, played in every partition)
    * - DR14
      - With the BIST completion returned as a toggle, a core reset in mid-run clears the toggle to the value that the ``hclk`` side waits for, along with the fail bits, and 80 passes are reported for a run that never ended. An ``hresetn`` after a run makes the core see a new start.
      - high

@@ -327,6 +327,8 @@ number are the slot, and bits 9:8 are returned in the result's lap field.
 After a core reset and after every BIST run the numbers restart at 0 in every
 ring, so the first point accepted afterwards on each row is number 0 in its
 owner ring and in its halo copy. Points dropped by a BIST start get no number.
+A beat that was already waiting at the port when a BIST run started names a
+point from before the run.
 
 A slot alone does not name a point, because the ring can be written again
 between the lane's snapshot and the result. To find a result's point, keep the
@@ -363,6 +365,8 @@ Requests that meet
      - A lane sees the ring as it was at the lane's snapshot. Up to 16 writes to the ring during one search land without touching the searched entries. A 17th is held until that lane ends, and while a write to a ring is held no new lane takes a snapshot of it.
    * - A query accepted after a point
      - The query sees the point once the point's write has landed. With no search running in the partition that is at most 8 cycles after the point transfers. A write that meets searches can wait 16 cycles more for each write queued ahead of it in the partition, and a held 17th write waits for its lane to end. A bench that needs a point in a result waits until the partition is idle and then 32 cycles.
+   * - Writes to a ring between a lane's snapshot and the result beat
+     - The beat names its point by lap and slot, exactly while fewer than 768 points of the row are accepted from the query's acceptance to the beat (see `Point numbers`_).
    * - Two engines on one ring
      - Engine 0 reads on even cycles and engine 1 on odd cycles, so both search it at full rate.
    * - A border point

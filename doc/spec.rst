@@ -579,7 +579,8 @@ Measured sizes
 --------------
 
 The first synthesis and placement replaced the estimates with these figures
-(run records 001, 002 and 004).
+(run records 001, 002 and 004). The partition figures are from run record
+005, after the revolution tracking and point numbers were added.
 
 .. list-table::
    :header-rows: 1
@@ -589,13 +590,13 @@ The first synthesis and placement replaced the estimates with these figures
      - Measured
    * - Partition cells
      - 26,000
-     - 55,835 at synthesis (ENGINES = 2)
+     - 62,558 at synthesis (ENGINES = 2)
    * - Partition core
      - 169 x 113 um
      - 203.0 x 136.1 um
    * - Partition utilization
      - 53%
-     - 52.5% at floorplan
+     - 53% placed
    * - Top cells (without partitions)
      - 14,000
      - 29,874 at synthesis
@@ -612,8 +613,9 @@ The first synthesis and placement replaced the estimates with these figures
      - 0.37 W
      - not yet measured
 
-The partition holds twice the planned cells, mostly the six lanes (4,894
-cells each) and two sorters (6,402 each). One engine a partition would bring
+The partition holds more than twice the planned cells, mostly the six lanes
+(5,319 cells each), the two sorters (6,376 each) and the ring controller
+(4,460). One engine a partition would bring
 it near 33,600 cells but would halve the rate below the required 250 M
 queries/s, so both engines stay. The top holds twice its plan because the
 dispatch queues (eight queries of 93 bits for each partition) alone take

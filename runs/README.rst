@@ -63,3 +63,12 @@ only; it is repaired after the tree.
      - not run
      - not run
      - core 915.8 x 367.2 um
+   * - `005 <005_revolutions.rst>`_
+     - knn_part
+     - detailed placement, after the revolution and point-number changes
+     - +2.03 (search step +9.29)
+     - 0
+     - -11.21
+     - not run
+     - not run
+     - 15,147 design, 53%

@@ -1249,6 +1249,55 @@ module knn_tb;
     end
   endtask
 
+  // Check by point number every query of a moved case list whose lanes see
+  // a row gain or lose its points, since its expected beats no longer hold
+  function automatic int name_moved_queries(int rotation);
+    bit points_on [64];
+    int moved;
+    int row;
+    int named;
+    bit filled_before;
+    bit filled_after;
+    named = 0;
+    for (int i = 0; i < 64; i++)
+      points_on[i] = 1'b0;
+    for (int i = 0; i < record_count; i++)
+      if (records[i][127:120] == OP_POINT)
+        points_on[records[i][69:64]] = 1'b1;
+    for (int i = 0; i < record_count; i++)
+      if (records[i][127:120] == OP_QUERY) begin
+        moved = int'(records[i][87:82]);
+        row = (moved - rotation + 64) % 64;
+        for (int lane = -1; lane <= 1; lane++) begin
+          filled_before = row + lane >= 0 && row + lane <= 63 && points_on[(row + lane + rotation) % 64];
+          filled_after = moved + lane >= 0 && moved + lane <= 63 && points_on[moved + lane];
+          if (filled_before != filled_after && query_mode[query_of_record[i]] != MODE_NAMED) begin
+            query_mode[query_of_record[i]] = MODE_NAMED;
+            named++;
+          end
+        end
+      end
+    return named;
+  endfunction
+
+  // Play a case list in every partition, with a core reset between passes.
+  // Moved passes check the queries at the image edges by point number.
+  task automatic play_moved_in_every_partition(string name);
+    int named;
+    load_case(name);
+    play(0);
+    wait_drain();
+    for (int pass = 1; pass < 8; pass++) begin
+      pulse_core_reset(8);
+      wait_core_reset_exit();
+      load_case(name, 8 * pass);
+      named = name_moved_queries(8 * pass);
+      note($sformatf("%s moved by %0d rows: %0d queries checked by point number", name, 8 * pass, named));
+      play(0);
+      wait_drain();
+    end
+  endtask
+
   // ------------------------------------------------------------------
   // Runs
 
@@ -2428,7 +2477,7 @@ module knn_tb;
       "edge":         play_in_every_partition("edge");
       "column":       run_column();
       "registers":    run_registers();
-      "sweeps":       run_plain("sweeps");
+      "sweeps":       play_moved_in_every_partition("sweeps");
       default:        error($sformatf("unknown test %s", test_name));
     endcase
 

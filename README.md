@@ -31,13 +31,13 @@ is routed yet, so the design is **not signed off**: no `signoff run` without
 | Engine occupancy, 32-point window | at most 64 cycles | 60.5 | bench `occupancy` |
 | BIST, START to DONE | at most 30,000 cycles | 5,142 | bench `bist` |
 | Column-order rate (no bound) | | 44.4 M queries/s | bench `column` |
-| Mutants caught, all / control | 85% / 70% | 90% / 85% | runs/003 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 16 of 20 | runs/005 |
 | Coverage, lines / branches (not yet in CI) | 90% / 90% | 99.7% / 98.7% | runs/003 |
-| `knn_part` setup at SS, placed, ideal clocks | 0 ps | +7.95 ps | runs/002 |
-| `knn_part` hold, placed, before the clock tree | 0 ps | -11.67 ps (fixed after the tree, not run) | runs/002 |
-| `knn_part` cells at first synthesis | plan 26,000 | 55,835 | runs/001 |
+| `knn_part` setup at SS, placed, ideal clocks | 0 ps | +2.03 ps (search step +9.29 ps) | runs/005 |
+| `knn_part` hold, placed, before the clock tree | 0 ps | -11.21 ps (fixed after the tree, not run) | runs/005 |
+| `knn_part` cells at synthesis | plan 26,000 | 62,558 (55,835 at first synthesis) | runs/005, runs/001 |
 | `knn_top` own cells at first synthesis | plan 14,000 | 29,874 | runs/001 |
-| `knn_part` utilization at floorplan | 53% | 52.5% (core 203.0 x 136.1 um) | runs/002 |
+| `knn_part` utilization, placed | 53% | 53% (core 203.0 x 136.1 um) | runs/005 |
 | Four-state reset simulation | no unknown control output | pass | `make reset-check` |
 | Setup and hold in every mode, routed, flat timing, IR drop, DRC, LVS, scan shift, SLVT share | requirements | not run | |
 
