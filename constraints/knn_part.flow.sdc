@@ -32,7 +32,7 @@ set_input_delay {*}$core_outside -max 600 $spine_inputs
 set_input_delay {*}$core_outside -min -10 $spine_inputs
 
 # Spine outputs
-set spine_outputs [get_ports {pw_ready pq_ready pr_valid pr_data[*] pr_last mbist_done mbist_fail[*]}]
+set spine_outputs [get_ports {pw_ready pq_ready pr_valid pr_data[*] pr_last mbist_done mbist_fail[*] order_error}]
 set_output_delay {*}$core_outside -max 700 $spine_outputs
 set_output_delay {*}$core_outside -min -55 $spine_outputs
 
