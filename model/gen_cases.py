@@ -803,11 +803,43 @@ def lane_numbers(lane):
     return [entry[4] for entry in lane.candidates]
 
 
+# Place in the reads where one side of a seam lane stops on an entry outside
+# the window while the other side, 128 entries away, is still open. The two
+# side indexes then differ in bit 7 alone. None when there is no such read.
+def sides_apart(lane):
+    if not lane.seam:
+        return None
+    right = lane.start
+    left = lane.searched - 1
+    right_open = True
+    left_open = True
+    step_right = True
+    for position, (index, taken) in enumerate(lane.reads):
+        if right_open and (step_right or not left_open):
+            assert index == right
+            right += 1
+            if not taken:
+                right_open = False
+                if left_open and (left - index) % 256 == 128:
+                    return position
+            step_right = False
+        else:
+            assert index == left
+            left -= 1
+            if not taken:
+                left_open = False
+                if right_open and (index - right) % 256 == 128:
+                    return position
+            step_right = True
+    return None
+
+
 # Revolutions, stale entries, the seam and point numbers
 def make_sweeps(directory):
     writer = CaseWriter("sweeps", [
         "Rows holding several revolutions: stale entries, windows over the seam from both sides,",
-        "full windows, max_points in seam mode, point numbers past 256 and 1024, rows out of order.",
+        "full windows, max_points in seam mode, point numbers past 256 and 1024, rows out of order,",
+        "a ring refilled after the core reset and writes that pre-empt the read of a stale point.",
         "ORDER records check ORDER_ERRORS. Every query is checked."])
     rows = SweepRows(1017)
     covered = {"seam": 0, "seam_cut": 0, "stale": 0, "adjacent_seam": 0, "full": 0, "laps": set()}
@@ -1037,6 +1069,117 @@ def make_sweeps(directory):
         query(63, point.azimuth, point, offset=(0, 0, 2), k=3)
     point = rows.number(63, 1024)
     query(63, point.azimuth, point, half_window=300, max_points=40, k=8)
+    writer.drain()
+
+    writer.note("points, rows 12, 26, 34, 44 and 55")
+    wide = rows.extend(12, [100 + 13 * number for number in range(300)])
+    apart = rows.extend(44, [10 + 25 * number for number in range(160)])
+    fresh = rows.extend(55, [12, 40, 75])
+
+    # Start row 26's newest revolution 1 step back, so that the last point of
+    # the revolution before is stale and lies inside windows through azimuth 0
+    # that miss the seam. Such a window also holds azimuths above the newest
+    # point.
+    newest = [10]
+    for step, count in ((1, 4), (2, 3), (4, 3), (7, 3), (11, 3), (16, 3), (24, 2)):
+        newest += [newest[-1] + step * number for number in range(1, count + 1)]
+    gap = rows.extend(26, list(range(10)) + [11] + newest + [183 + number for number in range(26)] + [210])
+
+    # Fill row 34, whose ring row 26 takes over in the next pass, so that the
+    # slots of row 26's burst below hold azimuth 4095 and 2000 in turns of 8.
+    # A read that a write pre-empts returns the word that the write replaces,
+    # which then lies inside or outside the windows of the searches on row 26.
+    filler = rows.extend(34, [2000] * len(gap) + ([4095] * 8 + [2000] * 8) * 4)
+    writer.load(interleave([wide, apart, fresh, gap, filler]))
+    writer.settle()
+    writer.order(3 + 3 + 12 + 19 + 1 + 1)
+
+    # Row 55 lies on the ring that row 63 filled in the previous pass of a run
+    # that moves every row by 8. A ring that the core reset left holding
+    # entries would show row 63's old words here.
+    writer.note("row 55 holds three points after the core reset")
+    assert len(rows.points[63]) > km.RING_DEPTH and 55 + km.ROWS_PER_PARTITION == 63
+    for row, azimuth, half_window in ((55, 40, 2048), (55, 3000, 2048), (55, 40, 100), (54, 40, 2048),
+                                      (55, 30, 15)):
+        result = query(row, azimuth, fresh[1], offset=(5, 0, 0), half_window=half_window, k=8)
+    assert [len(lane.candidates) for lane in result.lanes] == [0, 1, 0]
+
+    # Send queries on the row twice, so that each engine runs one
+    writer.note("row 12: left side down to index 0 of a full ring")
+    for azimuth, half_window in ((900, 40), (885, 30), (890, 24), (884, 20)):
+        for row in (12, 12, 11, 13):
+            result = query(row, azimuth, wide[61], offset=(0, 3, 0), half_window=half_window, k=8)
+            lane = result.lanes[12 - row + 1]
+            assert lane.searched == km.SEARCH_DEPTH and lane.count == km.RING_DEPTH and not lane.seam
+            assert lane.start > 0 and (0, True) in lane.reads and lane_numbers(lane)[-1] != 299
+            assert abs(km.azimuth_offset(wide[59].azimuth, azimuth)) <= half_window
+
+    # Place each query on a point that the open side reads after the other
+    # side stops, so that it is the nearest neighbor. Send each query twice,
+    # so that each engine runs one.
+    def apart_queries(row):
+        newest = rows.newest(row).azimuth
+        taken = []
+        for half_window in range(300, 1000, 7):
+            for shift in range(20, 400, 9):
+                azimuth = (newest + shift) % km.AZIMUTH_STEPS
+                lane = writer.model.query(km.Query(0, 0, 0, azimuth, half_window, 63, 8, row + 1, 0)).lanes[0]
+                closing = sides_apart(lane)
+                if closing is None or len(taken) == 2:
+                    continue
+                later = [index for index, hit in lane.reads[closing + 1:] if hit]
+                if not later or any(entry[0] == later[-1] for entry in taken):
+                    continue
+                number = next(entry[4] for entry in lane.candidates if entry[0] == later[-1])
+                taken.append((later[-1], azimuth, half_window, rows.number(row, number)))
+        assert len(taken) == 2
+        for index, azimuth, half_window, point in taken:
+            for query_row in (row + 1, row + 1, row, row, row - 1, row - 1):
+                result = query(query_row, azimuth, point, offset=(1, 0, 1), half_window=half_window, k=8)
+                lane = result.lanes[row - query_row + 1]
+                nearest = sorted(result.keys)[0]
+                assert sides_apart(lane) is not None and (nearest[1], nearest[2]) == (
+                    lane.row_offset, next(entry[1] for entry in lane.candidates if entry[0] == index))
+
+    writer.note("row 44: seam lanes whose sides are 128 entries apart when one stops")
+    apart_queries(44)
+    writer.drain()
+
+    # A write that waits 16 cycles pre-empts the read in flight, and the lane
+    # reads that entry again. While a long search runs on one engine, the
+    # writes that pile up pre-empt the 4th widening read of a search on the
+    # other engine, so the short searches below read the stale point (index
+    # 10) 4th. A drain of 16 or 17 cycles before each round moves the long
+    # search from one engine to the other.
+    writer.note("row 26: stale point inside the window during a burst of writes")
+    burst = rows.extend(26, [211 + number for number in range(64)])
+    stale = gap[10]
+    fourth = []
+    for azimuth in range(60):
+        for half_window in range(azimuth + 1, 209 - azimuth):
+            lane = writer.model.query(km.Query(0, 0, 0, azimuth, half_window, 63, 8, 27, 0)).lanes[0]
+            if (not lane.seam and lane.reads[3:4] == [(10, False)] and len(lane.reads) >= 6
+                    and abs(km.azimuth_offset(stale.azimuth, azimuth)) <= half_window):
+                fourth.append((len(lane.reads), azimuth, half_window))
+    _, azimuth, half_window = min(fourth)
+    for round_number in range(8):
+        writer.drain(DRAIN_CYCLES + round_number % 2)
+        long = query(27, 104, gap[30 + round_number], offset=(2, 1, -1), half_window=104, k=8)
+        assert len(long.lanes[0].candidates) == 48
+        for number in range(6):
+            result = query(27, azimuth, stale, offset=(1, -number, 0), half_window=half_window, k=8)
+            lane = result.lanes[0]
+            assert (lane.live, lane.newest, lane.seam) == (11, 11, False) and lane.reads[3] == (10, False)
+        writer.load(burst[8 * round_number:8 * round_number + 8])
+    writer.drain()
+
+    writer.note("points, row 44 again")
+    writer.load(rows.extend(44, [4010]))
+    writer.settle()
+    writer.order(3 + 3 + 12 + 19 + 1 + 1)
+
+    writer.note("row 44 at 161 points")
+    apart_queries(44)
     writer.drain()
 
     print("  covered: %d seam lanes (%d beside the query row, %d cut by max_points), %d lanes with stale "

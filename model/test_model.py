@@ -231,6 +231,33 @@ load_azimuths(model, 20, [azimuth for number in range(20) for azimuth in (100 + 
 result = query(model, 20, 110, (0, 0, 0), half_window=2)
 check("interleaved sensors miss azimuth 110", (result.lanes[1].searched, result.lanes[1].candidates), (4, []))
 
+# Ends of the searched entries
+print("test_model: ends of the searched entries")
+model = km.KnnModel()
+load_azimuths(model, 20, [100 + 13 * number for number in range(300)])
+result = query(model, 20, 900, (0, 0, 0), half_window=40)
+lane = result.lanes[1]
+check("left side takes index 0 of a full ring", (lane.seam, lane.start, lane.reads),
+      (False, 2, [(2, True), (1, True), (3, True), (0, True), (4, True), (5, False)]))
+check("point 59 lies in the window but outside the 240", sorted(lane_numbers(lane)), [60, 61, 62, 63, 64])
+model = km.KnnModel()
+load_azimuths(model, 20, [1000 + 5 * number for number in range(40)] + [1201, 1200, 1202, 1204, 1300, 1400])
+result = query(model, 20, 1203, (0, 0, 0), half_window=3)
+lane = result.lanes[1]
+check("stale point 1 step back stops the left side", (lane.seam, lane.live, lane.reads),
+      (False, 41, [(43, True), (42, True), (44, False), (41, True), (40, False)]))
+check("a step back of 1 counts", model.order_errors, 1)
+model = km.KnnModel()
+load_azimuths(model, 20, list(range(10)) + [11, 10, 11, 12, 13, 14, 16, 200])
+result = query(model, 20, 11, (0, 0, 0), half_window=12)
+lane = result.lanes[1]
+check("stale point inside a window through azimuth 0", (lane.seam, lane.start, lane.reads),
+      (False, 12, [(12, True), (11, True), (13, True), (10, False), (14, True), (15, True), (16, True), (17, False)]))
+model.clear()
+load_azimuths(model, 20, [12, 40, 75])
+result = query(model, 20, 40, (0, 0, 0), half_window=2048)
+check("full window after a clear holds the new points only", sorted(lane_numbers(result.lanes[1])), [0, 1, 2])
+
 # Lane candidates against a scan of the written points
 print("test_model: search against a scan of the ring")
 
@@ -252,6 +279,7 @@ def scan_live(azimuths):
 
 generator = random.Random(7)
 mismatches = 0
+newest_taken = 0
 trials = 0
 for _ in range(400):
     azimuths = []
@@ -274,11 +302,15 @@ for _ in range(400):
                   if abs(km.azimuth_offset(azimuths[position], azimuth)) <= half_window}
         found = set(lane_numbers(result.lanes[1]))
         trials += 1
+        lane = result.lanes[1]
+        if lane.searched and not lane.seam:
+            newest_taken += (lane.searched - 1, True) in lane.reads
         if len(wanted) <= max_points:
             mismatches += found != wanted
         else:
             mismatches += len(found) != max_points or not found <= wanted
 check("candidates of %d random lanes" % trials, mismatches, 0)
+check("without the seam the newest entry is never a candidate", newest_taken, 0)
 
 print("test_model: order errors")
 model = km.KnnModel()

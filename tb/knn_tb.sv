@@ -2492,6 +2492,8 @@ module knn_tb;
     string name;
     if ($value$plusargs("test=%s", name) && name == "resets")
       watchdog_ns = 500000;
+    if ($value$plusargs("test=%s", name) && name == "sweeps")
+      watchdog_ns = 200000;
     void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
     #(watchdog_ns * 1.0);
     error($sformatf("watchdog: run still going after %0d ns", watchdog_ns));
