@@ -101,26 +101,45 @@ read registers up to 150 ps early, is still unused.
 Mutants
 -------
 
-``signoff run signoff/knn_top.toml --only mutants -j 12`` on this RTL, with
-the sweeps run played in every partition: 27 of 30 caught over all modules
-(bar 26) and 16 of 20 in control logic (bar 14), in 846 s. A run before the
-sweeps run moved to every partition caught 26 of 30 and 16 of 20. Survivors
-in the new logic::
+``signoff run signoff/knn_top.toml --only mutants``, three runs on this RTL
+as the bench grew:
 
-    survivor 6 (all): rtl/knn_ring_ctrl.v:169: bit 4 of a constant inverted in
-      'if (!rst_n || clear) begin', in the logic of u_part3.u_ring_ctrl.g_ring[8].span_q
-    survivor 23 (all): rtl/knn_lane.v:197: u_part4.g_engine[1].u_engine.g_lane[0].u_lane.below_q
-      stuck at 0 in 'hold ? below_q : ...'
-    survivor 28 (all): rtl/knn_lane.v:151: ...g_lane[0].u_lane.right_q[7] inverted in 'right_q != left_q'
-    survivor 107 (control): rtl/knn_lane.v:265: the value after 'if ((phase_q == SEARCH) &&
-      (bit_q == 4'd8)) begin' inverted, in the logic of ...g_lane[1].u_lane.seam_q
+.. list-table::
+   :header-rows: 1
 
-Survivor 107 loads the inverse of the seam flag and then toggles it every
-cycle, so the flag is right in the engine's own cycles and wrong in the
-cycles between, where the next addresses are worked out. The same change
-made in every lane at once passed the sweeps, edge, burst and rows runs, so
-it shows a gap in the bench: no checked query has a widening side that
-reaches the end of the searched entries while still inside the window, with
-the entry beyond it also inside. The other survivors in older logic (two
-flush terms in lane valid flags, the query-ready history after a BIST start)
-are those of run 003.
+   * - Bench
+     - All (bar 26 of 30)
+     - Control (bar 14 of 20)
+   * - sweeps played once
+     - 26
+     - 16
+   * - sweeps in every partition
+     - 27
+     - 16
+   * - sweeps with the end, seam and pre-emption cases (CI run)
+     - 30
+     - 16
+
+The first two runs left four survivors in the new logic: the clear value of
+one ring's revolution count (6), the held stale flag of a repeated read (23),
+the test for the widening sides meeting (28) and the seam flag (107). The
+bench, not the design, was changed. The sweeps case list gained queries on a
+ring refilled after a core reset, seam-covered searches whose sides meet 128
+entries apart, a left side that takes index 0 with an older point in the
+window, and writes that pre-empt the read of a stale entry during widening.
+Each of 6, 23 and 28, built by hand on the RTL, then failed the sweeps run.
+
+Survivor 107 remains. It loads the inverse of the seam flag and then toggles
+it every cycle, so the flag is right in the engine's own cycles and wrong in
+the cycles between, where the next addresses are worked out. A shadow copy of
+the correct lane logic in every lane, with the mutant in every lane, over all
+twelve bench runs, saw no wrong address on a step where the lane goes on and
+354 extra reads on steps where it finishes, whose data nothing uses. It
+changes only the SRAM pins of an ending lane. The prover did not decide it
+within its time. The other three survivors (two flush terms in lane valid
+flags and the query-ready history after a BIST start) are those of run 003.
+
+The test for survivor 23 depends on today's arbiter timing (a write
+pre-empts an engine no earlier than 18 cycles after its start) and on the
+SRAM model returning the overwritten word, which the untimed model cannot
+check. The sweeps run now takes 81 us of simulated time.

@@ -31,7 +31,7 @@ is routed yet, so the design is **not signed off**: no `signoff run` without
 | Engine occupancy, 32-point window | at most 64 cycles | 60.5 | bench `occupancy` |
 | BIST, START to DONE | at most 30,000 cycles | 5,142 | bench `bist` |
 | Column-order rate (no bound) | | 44.4 M queries/s | bench `column` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 16 of 20 | runs/005 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 16 of 20 | runs/005 |
 | Coverage, lines / branches (not yet in CI) | 90% / 90% | 99.7% / 98.7% | runs/003 |
 | `knn_part` setup at SS, placed, ideal clocks | 0 ps | +2.03 ps (search step +9.29 ps) | runs/005 |
 | `knn_part` hold, placed, before the clock tree | 0 ps | -11.21 ps (fixed after the tree, not run) | runs/005 |
@@ -61,7 +61,7 @@ Only `SIGNOFF PASS` from a full `signoff run` counts as signed off.
     make               # every result from committed files
 
 CI runs `.ci/run`, which installs what is missing and calls `make ci`. On a
-clean clone with an empty home it took 30 minutes on 15 cores, half of it
+clean clone with an empty home it took 35 minutes on 15 cores, 15 of them
 the mutant run. Build outputs go to `build/`, which may be a link to a
 scratch disk.
 
