@@ -94,7 +94,10 @@ a ring (the version with one copy a ring, in the run that stopped at the
 floorplan, had 7,193). Each lane went from 4,894 to 5,319 cells, of which
 about 300 are the second set of bounds. The sorter is unchanged.
 
-Not run: clock tree, routing and every later stage. The search step has
+The last run came before the ``order_error`` output got its output delay
+in the partition constraints, so that one port was unconstrained in it. The
+flow with the constraint has since been run through global placement only
+(CI). Not run: clock tree, routing and every later stage. The search step has
 9.29 ps of margin with ideal clocks. The specification's remedy, clocking the
 read registers up to 150 ps early, is still unused.
 
