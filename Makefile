@@ -121,46 +121,6 @@ $(PART_WORK)/knn_part_placed.png: $(PART_RESULTS)/3_place.odb $(SCRIPTS)/save_im
 	KNN_DB=$< KNN_IMAGE=$@ KNN_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_init -threads 2 $(SCRIPTS)/save_image.tcl
 
-# knn_top
-TOP_CORES ?= 4
-TOP_WORK = $(BUILD)/knn_top
-TOP_CONFIG = $(ROOT)/flow/knn_top/config.mk
-TOP_RESULTS = $(TOP_WORK)/results
-TOP_STAMPS = $(TOP_WORK)/stamps
-TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
-  RESULTS_DIR=$(TOP_RESULTS) LOG_DIR=$(TOP_WORK)/logs REPORTS_DIR=$(TOP_WORK)/reports \
-  OBJECTS_DIR=$(TOP_WORK)/objects NUM_CORES=$(TOP_CORES) KNN_PART_VIEWS=$(PART_VIEWS)
-
-TOP_SYNTH_VARS = $(PART_SYNTH_VARS)
-TOP_FLOORPLAN_VARS = PRE_FLOORPLAN_TCL FOOTPRINT_TCL KNN_ASPECT_RATIO KNN_CHANNEL \
-  KNN_PLL_SIZE KNN_PLL_HALO MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TAP_CELL_NAME PDN_TCL \
-  MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORNERS SLOW_LIB_FILES FAST_LIB_FILES ADDITIONAL_LEFS
-
-.PHONY: top-synth top-floorplan
-
-top-synth: $(TOP_RESULTS)/1_synth.odb
-top-floorplan: $(TOP_RESULTS)/2_floorplan.odb $(TOP_WORK)/knn_top_floorplan.png
-
-$(TOP_STAMPS)/synth.sha: $(PART_ABSTRACT) FORCE
-	$(call stamp_inputs,$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE_SYNTH)',$(TOP_SYNTH_VARS) DONT_USE_CELLS,\
-	  $(TOP_CONFIG) $(PART_ABSTRACT))
-
-$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.sha
-	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE_SYNTH)' do-yosys do-1_synth
-
-$(TOP_STAMPS)/floorplan.sha: $(TOP_RESULTS)/1_synth.odb FORCE
-	$(call stamp_inputs,$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE_PNR)',$(TOP_FLOORPLAN_VARS) DONT_USE_CELLS,\
-	  $(TOP_CONFIG) $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(SCRIPTS)/scan_swap.tcl \
-	  $(PART_ABSTRACT))
-
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sha
-	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE_PNR)' do-floorplan
-
-$(TOP_WORK)/knn_top_floorplan.png: $(TOP_RESULTS)/2_floorplan.odb $(SCRIPTS)/save_image.tcl
-	KNN_DB=$< KNN_IMAGE=$@ KNN_RESOLUTION=0.6 QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -exit -no_init -threads 2 $(SCRIPTS)/save_image.tcl
-
 # CI: knn_part through global placement, failing on a constraint that
 # matches nothing, an unconstrained endpoint, an illegal macro or an
 # unconnected supply
@@ -184,11 +144,6 @@ ci-flow: $(PART_RESULTS)/3_3_place_gp.odb
 # Floorplan and scan targets of the placed partition and of the top floorplan
 PART_CHECK = KNN_TOP_LAYER=M6 KNN_UTILIZATION=$$($(PART_FLOW) -s print-KNN_UTILIZATION | sed 's/^[A-Z_]*: //') \
   KNN_MAX_ROUTING_LAYER=$$($(PART_FLOW) -s print-MAX_ROUTING_LAYER | sed 's/^[A-Z_]*: //')
-TOP_CHECK = KNN_TOP_LAYER=M7 \
-  KNN_MAX_ROUTING_LAYER=$$($(TOP_FLOW) -s print-MAX_ROUTING_LAYER | sed 's/^[A-Z_]*: //') \
-  KNN_KEEPOUT=$$(( $$($(TOP_FLOW) -s print-KNN_PLL_SIZE | sed 's/^[A-Z_]*: //') \
-    + $$($(TOP_FLOW) -s print-KNN_PLL_HALO | sed 's/^[A-Z_]*: //') ))
-
 # Check the partition's floorplan and a placed database, $(1)
 define check_part
 	$(PART_CHECK) KNN_DB=$(PART_RESULTS)/2_floorplan.odb KNN_STAGE=floorplan \
@@ -204,10 +159,6 @@ check-floorplan: check-floorplan-part check-floorplan-fails
 
 check-floorplan-part: $(PART_RESULTS)/3_place.odb
 	$(call check_part,$<)
-
-check-floorplan-top:
-	$(TOP_CHECK) KNN_DB=$(TOP_RESULTS)/2_floorplan.odb KNN_STAGE=floorplan \
-	  $(OPENROAD) -exit -no_init -threads 2 $(SCRIPTS)/check_floorplan.tcl
 
 # The committed bad floorplan has a turned macro and a result pin on the
 # north edge: the check must reject both
@@ -231,4 +182,5 @@ clean-flow:
 FORCE:
 
 all: part-place part-image top-floorplan check-floorplan
+include $(ROOT)/mk/top.mk
 include $(ROOT)/mk/verify.mk

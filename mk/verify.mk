@@ -39,4 +39,4 @@ early-top: $(TOP_RESULTS)/1_synth.odb
 
 test: lock-check model-check bench-top bench-part mutants-top reset-check
 
-ci: test ci-flow early-part early-top check-floorplan-fails
+ci: test ci-flow early-part early-top ci-top-sdc check-floorplan-fails

@@ -1,7 +1,14 @@
 // Query dispatch
 `default_nettype none
 
-module knn_dispatch (
+// Queue depth a partition, a power of two, unless the build names another
+`ifndef KNN_QUEUE_DEPTH
+`define KNN_QUEUE_DEPTH 4
+`endif
+
+module knn_dispatch #(
+  parameter DEPTH = `KNN_QUEUE_DEPTH
+) (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         scan_en,
@@ -94,27 +101,29 @@ module knn_dispatch (
     spare_query <= qry_data;
 
   // per-partition queues
+  localparam POINTER = $clog2(DEPTH);
+
   genvar part;
   genvar slot;
 
   generate
     for (part = 0; part < 8; part = part + 1) begin : g_queue
-      reg  [2:0]   write_pointer;
-      reg  [2:0]   read_pointer;
-      reg  [3:0]   count;
-      wire [743:0] slots;
+      reg  [POINTER-1:0]  write_pointer;
+      reg  [POINTER-1:0]  read_pointer;
+      reg  [POINTER:0]    count;
+      wire [93*DEPTH-1:0] slots;
 
       // An empty queue passes the head query straight to the output register.
-      wire queued_send = (count != 4'd0) & part_ready[part] & ~flush;
-      wire bypass = (count == 4'd0) & part_ready[part] & take & (target == part);
+      wire queued_send = (count != 0) & part_ready[part] & ~flush;
+      wire bypass = (count == 0) & part_ready[part] & take & (target == part);
       wire send = queued_send | bypass;
       wire push = take & (target == part) & ~bypass;
 
-      assign queue_full[part] = count[3];
+      assign queue_full[part] = count[POINTER];
       assign queue_send[part] = queued_send;
 
       // store queries
-      for (slot = 0; slot < 8; slot = slot + 1) begin : g_slot
+      for (slot = 0; slot < DEPTH; slot = slot + 1) begin : g_slot
         reg  [92:0] query;
         wire        slot_clock;
 
@@ -134,18 +143,18 @@ module knn_dispatch (
       // advance pointers
       always @(posedge clk) begin
         if (!rst_n || flush) begin
-          write_pointer <= 3'd0;
-          read_pointer <= 3'd0;
-          count <= 4'd0;
+          write_pointer <= 0;
+          read_pointer <= 0;
+          count <= 0;
         end else begin
           if (push)
-            write_pointer <= write_pointer + 3'd1;
+            write_pointer <= write_pointer + 1'b1;
           if (queued_send)
-            read_pointer <= read_pointer + 3'd1;
+            read_pointer <= read_pointer + 1'b1;
           if (push && !queued_send)
-            count <= count + 4'd1;
+            count <= count + 1'b1;
           else if (queued_send && !push)
-            count <= count - 4'd1;
+            count <= count - 1'b1;
         end
       end
 
@@ -161,7 +170,7 @@ module knn_dispatch (
       );
 
       always @(posedge out_clock)
-        out_query <= (count == 4'd0) ? entry : slots[93*read_pointer +: 93];
+        out_query <= (count == 0) ? entry : slots[93*read_pointer +: 93];
 
       reg out_valid;
 

@@ -1,8 +1,13 @@
 // Search partition
 `default_nettype none
 
+// One engine a partition unless the build names another count
+`ifndef KNN_ENGINES
+`define KNN_ENGINES 1
+`endif
+
 module knn_part #(
-    parameter ENGINES = 2
+    parameter ENGINES = `KNN_ENGINES
 ) (
     input  wire        core_clk,
     input  wire        rst_n,

@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size 26,000 cells, doubled as a ceiling
-cells = 52000
+# planned size 39,000 cells with one engine, from the trial synthesis, doubled as a ceiling
+cells = 78000
 
 # 3% static drop per rail, 0.8% inside the partition and 2.2% above it
 [limits]

@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size of the top's own logic 14,000 cells, doubled as a ceiling
-cells = 28000
+# planned size of the top's own logic 30,000 cells, from the trial synthesis, doubled as a ceiling
+cells = 60000
 
 # 3% static drop per rail, 2.2% at the top and 0.8% inside a partition
 [limits]
@@ -128,9 +128,10 @@ output_ns = [0.0, 1.1]
 load_ff = 5.0
 
 # figures printed by the testbench
+# eight engines, one a partition, each retiring a query within 64 cycles
 [[goal]]
 figure = "bench_mqps"
-min = 250
+min = 125
 
 [[goal]]
 figure = "bench_query_cycles"

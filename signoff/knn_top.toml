@@ -1,5 +1,9 @@
 # knn_top sign-off configuration
 include = "signoff/knn_top.limits.toml"
+design = "$design"
+
+# the two-engine build runs with -D design=designs/knn_top_engines2.json
+[vars]
 design = "design.json"
 
 [files]

@@ -2,11 +2,16 @@
 
 `timescale 1ns/1ps
 
+// Engines a partition, as the build of the design names them
+`ifndef KNN_ENGINES
+`define KNN_ENGINES 1
+`endif
+
 module knn_tb;
   import knn_tb_pkg::*;
 
   localparam int CASE_RECORDS = 1 << 17;
-  localparam int ENGINES = 2;
+  localparam int ENGINES = `KNN_ENGINES;
   localparam int READY_WAIT_LIMIT = 40000;
   localparam int DRAIN_LIMIT = 20000;
   localparam int ERROR_LIMIT = 25;
