@@ -21,8 +21,9 @@ DONT_USE_PNR = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 TOOL_VERSIONS = $(shell yosys -V 2>/dev/null; $(OPENROAD) -version 2>/dev/null)
 
 # Stamp a stage with the hash of its inputs: the values of its flow variables,
-# the content of every project file they name, and the files given (always
-# the level's configuration). The stamp
+# the content of every project file they name, and the files given. The
+# level's configuration is not hashed whole, so a setting of a later stage
+# leaves the earlier stages alone. The stamp
 # is rewritten only when the hash changes, so a stage reruns on a change of
 # content and never on a date alone.
 # $(1) flow command, $(2) variables, $(3) further input files
@@ -50,14 +51,20 @@ PART_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 PART_SYNTH_VARS = VERILOG_FILES SDC_FILE SYNTH_SCRIPT SYNTH_ARGS ABC_AREA \
   ABC_CLOCK_PERIOD_IN_PS ADDER_MAP_FILE ASAP7_USE_VT CORNER LIB_FILES \
-  DFF_LIB_FILE KNN_CLOCK_GATE_MIN_FLOPS SYNTH_HIERARCHICAL
+  DFF_LIB_FILE KNN_CLOCK_GATE_MIN_FLOPS SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE
 PART_FLOORPLAN_VARS = PRE_FLOORPLAN_TCL FOOTPRINT_TCL KNN_UTILIZATION \
   KNN_ASPECT_RATIO KNN_CHANNEL MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TAP_CELL_NAME PDN_TCL \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORNERS SLOW_LIB_FILES FAST_LIB_FILES \
   ADDITIONAL_LEFS
 PART_PLACE_VARS = PLACE_DENSITY POST_GLOBAL_PLACE_TCL POST_DETAIL_PLACE_TCL SETUP_SLACK_MARGIN \
-  HOLD_SLACK_MARGIN SKIP_LAST_GASP GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
+  SKIP_LAST_GASP GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
   CORNERS SLOW_LIB_FILES FAST_LIB_FILES
+PART_CTS_VARS = PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING KNN_FLOW_SDC KNN_READ_EARLY_LEVELS \
+  CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
+  CORNERS SLOW_LIB_FILES FAST_LIB_FILES
+PART_ROUTE_VARS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER PRE_GLOBAL_ROUTE_TCL \
+  POST_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR DETAILED_ROUTE_ARGS \
+  SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN CORNERS SLOW_LIB_FILES FAST_LIB_FILES FILL_CELLS
 
 .PHONY: part-synth part-floorplan part-global-place part-place part-abstract
 
@@ -67,50 +74,116 @@ part-global-place: $(PART_RESULTS)/3_3_place_gp.odb
 part-place: $(PART_RESULTS)/3_place.odb
 
 $(PART_STAMPS)/synth.sha: FORCE
-	$(call stamp_inputs,$(PART_FLOW) DONT_USE_CELLS='$(DONT_USE_SYNTH)',$(PART_SYNTH_VARS) DONT_USE_CELLS,$(PART_CONFIG))
+	$(call stamp_inputs,$(PART_FLOW) DONT_USE_CELLS='$(DONT_USE_SYNTH)',$(PART_SYNTH_VARS) DONT_USE_CELLS,)
 
 $(PART_RESULTS)/1_synth.odb: $(PART_STAMPS)/synth.sha
 	$(PART_FLOW) DONT_USE_CELLS='$(DONT_USE_SYNTH)' do-yosys do-1_synth
 
 $(PART_STAMPS)/floorplan.sha: $(PART_RESULTS)/1_synth.odb FORCE
 	$(call stamp_inputs,$(PART_FLOW) DONT_USE_CELLS='$(DONT_USE_PNR)',$(PART_FLOORPLAN_VARS) DONT_USE_CELLS,\
-	  $(PART_CONFIG) $(PART_RESULTS)/1_synth.odb $(PART_RESULTS)/1_synth.sdc $(SCRIPTS)/scan_swap.tcl)
+	  $(PART_RESULTS)/1_synth.odb $(PART_RESULTS)/1_synth.sdc $(SCRIPTS)/scan_swap.tcl)
 
 $(PART_RESULTS)/2_floorplan.odb: $(PART_STAMPS)/floorplan.sha
 	$(PART_FLOW) DONT_USE_CELLS='$(DONT_USE_PNR)' do-floorplan
 
 $(PART_STAMPS)/global_place.sha: $(PART_RESULTS)/2_floorplan.odb FORCE
 	$(call stamp_inputs,$(PART_FLOW) DONT_USE_CELLS='$(DONT_USE_PNR)',$(PART_PLACE_VARS) DONT_USE_CELLS,\
-	  $(PART_CONFIG) $(PART_RESULTS)/2_floorplan.odb $(PART_RESULTS)/2_floorplan.sdc)
+	  $(PART_RESULTS)/2_floorplan.odb $(PART_RESULTS)/2_floorplan.sdc)
 
 $(PART_RESULTS)/3_3_place_gp.odb: $(PART_STAMPS)/global_place.sha
 	$(PART_FLOW) DONT_USE_CELLS='$(DONT_USE_PNR)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(PART_STAMPS)/place.sha: $(PART_RESULTS)/3_3_place_gp.odb FORCE
 	$(call stamp_inputs,$(PART_FLOW) DONT_USE_CELLS='$(DONT_USE_PNR)',$(PART_PLACE_VARS) DONT_USE_CELLS,\
-	  $(PART_CONFIG) $(PART_RESULTS)/3_3_place_gp.odb)
+	  $(PART_RESULTS)/3_3_place_gp.odb)
 
 $(PART_RESULTS)/3_place.odb: $(PART_STAMPS)/place.sha
 	$(PART_FLOW) DONT_USE_CELLS='$(DONT_USE_PNR)' do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-# Write the partition's views from the placed database, one session a corner
-PART_VIEWS = $(PART_WORK)/views
-PART_ABSTRACT = $(PART_VIEWS)/knn_part.lef $(PART_VIEWS)/knn_part_slow.lib $(PART_VIEWS)/knn_part_fast.lib
+# Clock tree, routing and the final database
+.PHONY: part-cts part-global-route part-route part-final part-gds
+
+part-cts: $(PART_RESULTS)/4_cts.odb
+part-global-route: $(PART_RESULTS)/5_1_grt.odb
+part-route: $(PART_RESULTS)/5_route.odb
+part-final: $(PART_RESULTS)/6_final.odb
+part-gds: $(PART_RESULTS)/6_final.gds
+
+$(PART_STAMPS)/cts.sha: $(PART_RESULTS)/3_place.odb FORCE
+	$(call stamp_inputs,$(PART_FLOW) DONT_USE_CELLS='$(DONT_USE_PNR)',$(PART_CTS_VARS) DONT_USE_CELLS,\
+	  $(PART_RESULTS)/3_place.odb $(PART_RESULTS)/3_place.sdc)
+
+$(PART_RESULTS)/4_cts.odb: $(PART_STAMPS)/cts.sha
+	$(PART_FLOW) DONT_USE_CELLS='$(DONT_USE_PNR)' do-4_1_cts do-4_cts
+
+$(PART_STAMPS)/global_route.sha: $(PART_RESULTS)/4_cts.odb FORCE
+	$(call stamp_inputs,$(PART_FLOW) DONT_USE_CELLS='$(DONT_USE_PNR)',$(PART_ROUTE_VARS) DONT_USE_CELLS,\
+	  $(PART_RESULTS)/4_cts.odb)
+
+$(PART_RESULTS)/5_1_grt.odb: $(PART_STAMPS)/global_route.sha
+	$(PART_FLOW) DONT_USE_CELLS='$(DONT_USE_PNR)' do-5_1_grt
+
+$(PART_STAMPS)/route.sha: $(PART_RESULTS)/5_1_grt.odb FORCE
+	$(call stamp_inputs,$(PART_FLOW) DONT_USE_CELLS='$(DONT_USE_PNR)',$(PART_ROUTE_VARS) DONT_USE_CELLS,\
+	  $(PART_RESULTS)/5_1_grt.odb)
+
+$(PART_RESULTS)/5_route.odb: $(PART_STAMPS)/route.sha
+	$(PART_FLOW) DONT_USE_CELLS='$(DONT_USE_PNR)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(PART_STAMPS)/final.sha: $(PART_RESULTS)/5_route.odb FORCE
+	$(call stamp_inputs,$(PART_FLOW) DONT_USE_CELLS='$(DONT_USE_PNR)',PRE_FINAL_REPORT_TCL CORNERS DONT_USE_CELLS,\
+	  $(PART_RESULTS)/5_route.odb)
+
+$(PART_RESULTS)/6_final.odb: $(PART_STAMPS)/final.sha
+	$(PART_FLOW) DONT_USE_CELLS='$(DONT_USE_PNR)' do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/6_final.odb
+	$(PART_FLOW) DONT_USE_CELLS='$(DONT_USE_PNR)' do-gds
+
+# Write the partition's views, one session a corner: the LEF from the routed
+# database, each Liberty view with its own corner's cells alone
+PART_VIEWS = $(PART_RESULTS)
+PART_ABSTRACT = $(PART_VIEWS)/knn_part.lef $(PART_VIEWS)/knn_part_slow.lib \
+  $(PART_VIEWS)/knn_part_typical.lib $(PART_VIEWS)/knn_part_fast.lib
 
 part-abstract: $(PART_ABSTRACT)
 
-$(PART_STAMPS)/abstract.sha: $(PART_RESULTS)/3_place.odb FORCE
-	$(call stamp_inputs,$(PART_FLOW),SLOW_LIB_FILES FAST_LIB_FILES SDC_FILE,\
-	  $(PART_CONFIG) $(PART_RESULTS)/3_place.odb $(SCRIPTS)/abstract.tcl)
+$(PART_STAMPS)/abstract.sha: $(PART_RESULTS)/6_final.odb FORCE
+	$(call stamp_inputs,$(PART_FLOW),SLOW_LIB_FILES FAST_LIB_FILES KNN_FLOW_SDC,\
+	  $(PART_RESULTS)/6_final.odb $(SCRIPTS)/abstract.tcl)
 
 $(PART_ABSTRACT) &: $(PART_STAMPS)/abstract.sha
-	@mkdir -p $(PART_VIEWS)
-	for corner in slow fast; do \
-	  $(PART_FLOW) -s print-$${corner^^}_LIB_FILES | sed 's/^[A-Z_]*: //' > $(PART_VIEWS)/$$corner.libs; \
-	  KNN_DB=$(PART_RESULTS)/3_place.odb KNN_SDC=$$($(PART_FLOW) -s print-SDC_FILE | sed 's/^SDC_FILE: //') \
+	for corner in slow typical fast; do \
+	  case $$corner in slow) libs=WC_NLDM_LIB_FILES ;; typical) libs=TC_NLDM_LIB_FILES ;; fast) libs=BC_NLDM_LIB_FILES ;; esac; \
+	  $(PART_FLOW) -s print-$$libs print-ADDITIONAL_LIBS | sed 's/^[A-Z_]*: //' | tr '\n' ' ' > $(PART_VIEWS)/$$corner.libs; \
+	  KNN_DB=$(PART_RESULTS)/6_final.odb KNN_SPEF=$(PART_RESULTS)/6_final.spef \
+	  KNN_SDC=$$($(PART_FLOW) -s print-KNN_FLOW_SDC | sed 's/^KNN_FLOW_SDC: //') \
 	  KNN_CORNER=$$corner KNN_LIBS="$$(cat $(PART_VIEWS)/$$corner.libs)" KNN_VIEWS=$(PART_VIEWS) \
 	  $(OPENROAD) -exit -no_init -threads 4 $(SCRIPTS)/abstract.tcl \
 	    > $(PART_VIEWS)/abstract_$$corner.log 2>&1 || { tail -20 $(PART_VIEWS)/abstract_$$corner.log; exit 1; }; \
+	done
+
+# Write early views from the placed database, for a top that starts before
+# the partition is routed
+PART_PLACED_VIEWS = $(PART_WORK)/views
+PART_PLACED_ABSTRACT = $(PART_PLACED_VIEWS)/knn_part.lef $(PART_PLACED_VIEWS)/knn_part_slow.lib \
+  $(PART_PLACED_VIEWS)/knn_part_fast.lib
+
+.PHONY: part-placed-abstract
+part-placed-abstract: $(PART_PLACED_ABSTRACT)
+
+$(PART_STAMPS)/placed_abstract.sha: $(PART_RESULTS)/3_place.odb FORCE
+	$(call stamp_inputs,$(PART_FLOW),SLOW_LIB_FILES FAST_LIB_FILES SDC_FILE,\
+	  $(PART_RESULTS)/3_place.odb $(SCRIPTS)/abstract.tcl)
+
+$(PART_PLACED_ABSTRACT) &: $(PART_STAMPS)/placed_abstract.sha
+	@mkdir -p $(PART_PLACED_VIEWS)
+	for corner in slow fast; do \
+	  $(PART_FLOW) -s print-$${corner^^}_LIB_FILES | sed 's/^[A-Z_]*: //' > $(PART_PLACED_VIEWS)/$$corner.libs; \
+	  KNN_DB=$(PART_RESULTS)/3_place.odb KNN_SDC=$$($(PART_FLOW) -s print-SDC_FILE | sed 's/^SDC_FILE: //') \
+	  KNN_CORNER=$$corner KNN_LIBS="$$(cat $(PART_PLACED_VIEWS)/$$corner.libs)" KNN_VIEWS=$(PART_PLACED_VIEWS) \
+	  $(OPENROAD) -exit -no_init -threads 4 $(SCRIPTS)/abstract.tcl \
+	    > $(PART_PLACED_VIEWS)/abstract_$$corner.log 2>&1 || { tail -20 $(PART_PLACED_VIEWS)/abstract_$$corner.log; exit 1; }; \
 	done
 
 # Picture the placed partition

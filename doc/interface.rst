@@ -487,7 +487,7 @@ Resets
      - Effect
    * - ``core_rst_n``
      - 8 ``core_clk`` cycles
-     - The core domain is in reset from the second rising ``core_clk`` edge after ``core_rst_n`` falls until the second edge after it rises. From that edge ``pt_ready``, ``qry_ready`` and ``res_valid`` are low. Beats that transfer in the first two cycles are lost. Every ring is emptied and its point numbers restart at 0, ORDER_ERRORS returns to 0, every query and result is lost, and the partitions follow one cycle later. A BIST run in progress, or started by a START while the core domain is in reset, runs from the start once the core domain leaves reset, and BIST_BUSY stays 1.
+     - The core domain is in reset from the second rising ``core_clk`` edge after ``core_rst_n`` falls until the second edge after it rises. From that edge ``pt_ready``, ``qry_ready`` and ``res_valid`` are low. Beats that transfer in the first two cycles are lost. Every ring is emptied and its point numbers restart at 0, ORDER_ERRORS returns to 0, every query and result is lost, and the partitions follow two cycles later. A BIST run in progress, or started by a START while the core domain is in reset, runs from the start once the core domain leaves reset, and BIST_BUSY stays 1.
    * - ``hresetn``
      - 2 ``hclk`` cycles
      - Every register returns to its reset value, except ORDER_ERRORS, which shows the core domain's count again within 6 ``hclk`` cycles. The core domain runs on. A BIST run in progress runs to its end and clears the rings, but its result is not reported. The first transfer after ``hresetn`` rises is served. A START during a run that an ``hresetn`` left behind starts it again.
@@ -515,7 +515,7 @@ into a flip-flop and every output comes from one.
    * - ``rst_n``
      - in
      - 1
-     - Synchronous reset, low active, re-timed by the top
+     - Synchronous reset, low active, re-timed by the top and registered again at the port
    * - ``pw_valid``, ``pw_ready``
      - in, out
      - 1, 1

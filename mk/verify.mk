@@ -4,7 +4,8 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT = $(ROOT)/build/signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: test ci lock-check bench-top bench-part mutants-top model-check reset-check early-part early-top
+.PHONY: test ci ci-steps lock-check bench-top bench-top-engines2 bench-part mutants-top coverage-top \
+  model-check reset-check early-part early-top
 
 # lock, design description and the bench at both levels
 lock-check:
@@ -13,12 +14,19 @@ lock-check:
 bench-top:
 	$(SIGNOFF) run signoff/knn_top.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci_bench_top
 
+# the two-engine build keeps its self-checks, apart from the goals
+bench-top-engines2:
+	$(SIGNOFF) run signoff/knn_top.toml -D design=designs/knn_top_engines2.json --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci_bench_top_engines2
+
 bench-part:
 	$(SIGNOFF) run signoff/knn_part.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci_bench_part
 
 # mutants over the whole RTL, which the top's configuration covers
 mutants-top:
 	$(SIGNOFF) run signoff/knn_top.toml --only mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci_mutants_top
+
+coverage-top:
+	$(SIGNOFF) run signoff/knn_top.toml --only coverage -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci_coverage_top
 
 # the reference model's own checks and the re-check of every case file
 model-check:
@@ -37,6 +45,11 @@ early-part: $(PART_RESULTS)/3_3_place_gp.odb
 early-top: $(TOP_RESULTS)/1_synth.odb
 	$(SIGNOFF) run signoff/knn_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci_early_top
 
-test: lock-check model-check bench-top bench-part mutants-top reset-check
+test: lock-check model-check bench-top bench-top-engines2 bench-part mutants-top coverage-top reset-check
 
-ci: test ci-flow early-part early-top ci-top-sdc check-floorplan-fails
+# CI synthesizes the top against the placed partition's views, so that it
+# never waits for the partition to be routed
+ci:
+	$(MAKE) --no-print-directory ci-steps TOP_PART_VIEWS=$(PART_PLACED_VIEWS) TOP_PART_DEPS='$(PART_PLACED_ABSTRACT)'
+
+ci-steps: test ci-flow early-part early-top ci-top-sdc check-floorplan-fails

@@ -37,11 +37,19 @@ module knn_part #(
     // Chains are stitched by the flow
     assign scan_out = 4'd0;
 
+    // Register the reset at the port, so the spine drives one flop and the
+    // partition's own fanout has a whole cycle
+    reg reset_n;
+
+    always @(posedge core_clk) begin
+        reset_n <= rst_n;
+    end
+
     // Engine 0 owns even cycles and engine 1 odd cycles
     reg cycle_odd_q;
 
     always @(posedge core_clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             cycle_odd_q <= 1'b0;
         end else begin
             cycle_odd_q <= !cycle_odd_q;
@@ -61,7 +69,7 @@ module knn_part #(
     reg [92:0] query_data_q;
 
     always @(posedge core_clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             query_valid_q <= 1'b0;
         end else begin
             query_valid_q <= pq_valid;
@@ -93,7 +101,7 @@ module knn_part #(
     assign query_fill_next = query_fill_q + {2'd0, query_push} - {2'd0, query_pop};
 
     always @(posedge core_clk) begin
-        if (!rst_n || block) begin
+        if (!reset_n || block) begin
             query_write_q <= 2'd0;
             query_read_q <= 2'd0;
             query_fill_q <= 3'd0;
@@ -122,7 +130,7 @@ module knn_part #(
     assign query_committed = {1'b0, query_fill_next} + {3'd0, query_ready_q} + {3'd0, query_ready_history_q[0]} + {3'd0, query_ready_history_q[1]};
 
     always @(posedge core_clk) begin
-        if (!rst_n || block) begin
+        if (!reset_n || block) begin
             query_ready_q <= 1'b0;
             query_ready_history_q <= 2'd0;
         end else begin
@@ -146,7 +154,7 @@ module knn_part #(
 
     knn_ring_ctrl u_ring_ctrl (
         .clk         (core_clk),
-        .rst_n       (rst_n),
+        .rst_n       (reset_n),
         .block       (block),
         .clear       (bist_clear),
         .pw_valid    (pw_valid),
@@ -224,7 +232,7 @@ module knn_part #(
 
             knn_engine u_engine (
                 .clk          (core_clk),
-                .rst_n        (rst_n),
+                .rst_n        (reset_n),
                 .flush        (abort),
                 .active       (active),
                 .start        (engine_start[engine]),
@@ -263,7 +271,7 @@ module knn_part #(
         .ENGINES (ENGINES)
     ) u_bank_arb (
         .clk          (core_clk),
-        .rst_n        (rst_n),
+        .rst_n        (reset_n),
         .flush        (abort),
         .cycle_odd    (cycle_odd_q),
         .write_valid  (write_valid),
@@ -291,7 +299,7 @@ module knn_part #(
         .ENGINES (ENGINES)
     ) u_res_merge (
         .clk      (core_clk),
-        .rst_n    (rst_n),
+        .rst_n    (reset_n),
         .flush    (abort),
         .in_valid (result_valid),
         .in_ready (result_ready),
@@ -313,7 +321,7 @@ module knn_part #(
 
     knn_mbist_engine u_mbist_engine (
         .clk           (core_clk),
-        .rst_n         (rst_n),
+        .rst_n         (reset_n),
         .scan_en       (scan_en),
         .mbist_start   (mbist_start),
         .read_register (read_register),

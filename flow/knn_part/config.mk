@@ -53,3 +53,18 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(KNN_SCRIPTS)/place_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(KNN_SCRIPTS)/place_repair.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# Clock tree
+# The hooks hold the SRAM clock pins off the tree builder and hang them on
+# the register tree afterwards, then read the SDC again and repair both
+# corners with propagated clocks.
+export PRE_CTS_TCL = $(KNN_SCRIPTS)/part_cts_pre.tcl
+export POST_CTS_TCL = $(KNN_SCRIPTS)/part_cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export KNN_FLOW_SDC = $(PROJECT_ROOT)/constraints/knn_part.flow.sdc
+export KNN_READ_EARLY_LEVELS = 0
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+# Routing
+export MIN_CLK_ROUTING_LAYER = M4
