@@ -57,7 +57,7 @@ PART_FLOORPLAN_VARS = PRE_FLOORPLAN_TCL FOOTPRINT_TCL KNN_UTILIZATION \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORNERS SLOW_LIB_FILES FAST_LIB_FILES \
   ADDITIONAL_LEFS
 PART_PLACE_VARS = PLACE_DENSITY POST_GLOBAL_PLACE_TCL POST_DETAIL_PLACE_TCL SETUP_SLACK_MARGIN \
-  SKIP_LAST_GASP GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
+  KNN_SCAN_CHAINS SKIP_LAST_GASP GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
   CORNERS SLOW_LIB_FILES FAST_LIB_FILES
 PART_CTS_VARS = PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING KNN_FLOW_SDC KNN_READ_EARLY_LEVELS \
   CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
@@ -88,7 +88,7 @@ $(PART_RESULTS)/2_floorplan.odb: $(PART_STAMPS)/floorplan.sha
 
 $(PART_STAMPS)/global_place.sha: $(PART_RESULTS)/2_floorplan.odb FORCE
 	$(call stamp_inputs,$(PART_FLOW) DONT_USE_CELLS='$(DONT_USE_PNR)',$(PART_PLACE_VARS) DONT_USE_CELLS,\
-	  $(PART_RESULTS)/2_floorplan.odb $(PART_RESULTS)/2_floorplan.sdc)
+	  $(PART_RESULTS)/2_floorplan.odb $(PART_RESULTS)/2_floorplan.sdc $(SCRIPTS)/scan_stitch.tcl)
 
 $(PART_RESULTS)/3_3_place_gp.odb: $(PART_STAMPS)/global_place.sha
 	$(PART_FLOW) DONT_USE_CELLS='$(DONT_USE_PNR)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -186,7 +186,17 @@ $(PART_PLACED_ABSTRACT) &: $(PART_STAMPS)/placed_abstract.sha
 	    > $(PART_PLACED_VIEWS)/abstract_$$corner.log 2>&1 || { tail -20 $(PART_PLACED_VIEWS)/abstract_$$corner.log; exit 1; }; \
 	done
 
-# Picture the placed partition
+# Report where the units were placed and the paths into the macros
+.PHONY: part-macro-report
+part-macro-report: $(PART_WORK)/reports/macro_paths.txt
+
+$(PART_WORK)/reports/macro_paths.txt: $(PART_RESULTS)/3_place.odb $(SCRIPTS)/report_macro_paths.tcl
+	KNN_DB=$< KNN_SDC=$(ROOT)/constraints/knn_part.flow.sdc \
+	  KNN_LIBS="$$($(PART_FLOW) -s print-SLOW_LIB_FILES | sed 's/^[A-Z_]*: //')" \
+	  $(OPENROAD) -exit -no_init -threads 2 $(SCRIPTS)/report_macro_paths.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+	grep -vE '^\[WARNING|^OpenROAD|^Features|^This program|^Components' $@.log > $@
+
 .PHONY: part-image
 part-image: $(PART_WORK)/knn_part_placed.png
 

@@ -73,7 +73,7 @@ Top level
      - Writes each point to ring r % 8 + 1 of its owner partition r / 8. A point on a border row is also written to the neighbor's halo ring in the same cycle and is accepted only when both partitions can take it.
    * - ``knn_dispatch``
      - ``core_clk``
-     - Routes each query by row through an eight-entry queue per partition, in port order, and drops the partition bits of the row.
+     - Routes each query by row through a four-entry queue per partition, in port order, and drops the partition bits of the row.
    * - ``knn_collect``
      - ``core_clk``
      - Merges the eight result streams round-robin, one whole stream at a time, and drives the result port.
@@ -108,7 +108,7 @@ Partition
    * - ``knn_xbar``
      - 64-bit read crossbar. Lane 0 of an engine reads rings 0 to 7, lane 1 rings 1 to 8 and lane 2 rings 2 to 9. Each lane port is an 8:1 mux of read registers.
    * - ``knn_engine``
-     - One search engine per query, with three ``knn_lane`` units (rows r-1, r and r+1) and one ``knn_sorter``. Parameter ``ENGINES`` sets one or two engines, and two are planned.
+     - One search engine per query, with three ``knn_lane`` units (rows r-1, r and r+1) and one ``knn_sorter``. Parameter ``ENGINES`` sets one or two engines. The block is built with one.
    * - ``knn_lane``
      - Binary search and outward widening on one ring, and a squared-distance datapath of four stages (three for the squares, one for the sum).
    * - ``knn_sorter``
@@ -306,20 +306,56 @@ each way, which costs two.
 
 The result port carries one neighbor a cycle and limits the rate to 1000/k
 million queries per second (125 M at k = 8). The sustained workload therefore
-runs at k = 3 with eight queries per point. Sixteen engines that each retire
-a query within 64 cycles give 16 x 1000/64 = 250 M queries/s. At k = 3 the
-occupancy drops to 52 cycles, which leaves about 20% in hand.
+runs at k = 3 with eight queries per point. The block has one engine in each
+partition, and eight engines that each retire a query within 64 cycles give
+8 x 1000/64 = 125 M queries/s. That covers four search scales at the SoC's
+fused 30 M points/s. A build with ``ENGINES`` = 2 has sixteen engines and
+gives 250 M queries/s, enough for eight scales. At k = 3 the occupancy drops
+to about 52 cycles, which leaves some margin over 64.
 
 That rate needs queries interleaved across partitions, as stated under
 "Throughput and query order" in the interface specification. A partition holds
-14 queries (8 in its queue at the top, 4 in its receiver and one in each
+9 queries (4 in its queue at the top, 4 in its receiver and one in the
 engine). A lidar column in plain row order sends 64 queries in a row to one
-partition. After the 14th the query port stops for all partitions. The other
-50 go through two engines at about 52 cycles each, about 1,300 cycles for 64
-queries, which is about 50 M queries/s. Queues deep enough to hide this (about
-56 a partition) would cost about 42,000 flops. The bench therefore records the
-column-order rate without a bound. Throughput scales with the number of
-engines, and a build with ``ENGINES`` = 1 reaches half the rates above.
+partition. After the 9th the query port stops for all partitions, and the
+rest go through one engine at about 52 cycles each, about 20 M queries/s.
+Queues deep enough to hide this would cost tens of thousands of flops. The
+bench therefore records the column-order rate without a bound.
+
+Dispatch queue depth
+~~~~~~~~~~~~~~~~~~~~
+
+The queue depth of ``knn_dispatch`` is set from the workload's measured rate
+with one engine a partition. The smallest depth that meets the required
+125 M queries/s with at least 5% margin is used, which is four entries. The
+rates below are from the bench's workload and column runs at each depth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Depth
+     - Workload (M queries/s)
+     - Margin over 125
+     - Column order (M queries/s)
+   * - 2
+     - 126.4
+     - 1.1%
+     - 20.0
+   * - 4
+     - 138.4
+     - 10.7%
+     - 20.6
+   * - 8
+     - 139.7
+     - 11.8%
+     - 21.9
+
+The queue is filled from the dispatcher's own head register, whose full test
+is combinational, so no registered ready lies in its input loop and the
+receiver rule of `Flow control across the spine`_ sets no minimum depth for
+it. That rule applies to the partition's query receiver, which keeps its four
+entries. Every accepted query is still served at every depth. Only the rate
+changes.
 
 Flow control across the spine
 -----------------------------
@@ -448,10 +484,11 @@ Three things set the length of ``core_rst_n``:
 * The pin is asynchronous and passes a two-flop synchronizer. An edge of the
   pin close to a clock edge can cost one cycle at either end, and the internal
   reset can be one cycle shorter than the pulse at the pin.
-* The re-timing flop delays every partition's reset by one cycle but does not
-  shorten it. After the release, the controller needs two more cycles to
-  synchronize a pending BIST request. Its first ``mbist_start`` therefore
-  comes after the partitions have left reset.
+* The top's re-timing flop and the partition's port register delay every
+  partition's reset by two cycles but do not shorten it. After the release,
+  the controller needs four cycles to synchronize a pending BIST request and
+  drive ``mbist_start``, so its first start reaches the partitions two cycles
+  after they have left reset.
 * The ``hclk`` domain has to see the reset, in STATUS.CORE_RESET and in the
   fallen acknowledge of the BIST handshake. A core reset must also outlast the
   ``hclk`` cycle between the last check of the acknowledge and the fall of
@@ -549,9 +586,10 @@ Clocking
 
 The ``core_clk`` pin enters through the centre channel of the south row, and
 the root is at the centre of the spine. Each partition's clock pin is at the
-middle of its spine edge. With a partition pitch of 184 um the eight pins lie
-at x = +/-92 and +/-276 um from the root, and an H-tree in the spine reaches
-them symmetrically. The top's tree takes the partitions' internal insertion
+middle of its spine edge. With the measured partition pitch of 200.784 um
+(188.784 um and a 12 um channel) the eight pins lie at x = +/-100.4 and
++/-301.2 um from the centre of the partition rows, and an H-tree in the spine
+reaches them symmetrically. The top's tree takes the partitions' internal insertion
 delay from their timing views. The ``hclk`` tree stays in the east strip.
 
 Hold needs care at the SRAM inputs (about 50 ps at every corner, with the SRAM
@@ -578,45 +616,57 @@ the die.
 Measured sizes
 --------------
 
-The first synthesis and placement replaced the estimates with these figures
-(run records 001, 002 and 004). The partition figures are from run record
-005, after the revolution tracking and point numbers were added.
+The trial synthesis with two engines a partition counted 55,835 cells, and
+the revolution tracking and point numbers brought it to 62,558 (run records
+001 and 005), more than twice the requirements' estimate of 26,000. The
+engine count was then set to the value nearest that estimate, one engine a
+partition, and the dispatch queues were cut from eight entries to four (see
+`Dispatch queue depth`_). The planned sizes are corrected to about 39,000
+cells a partition and 30,000 in the top's own logic, some 342,000 in all.
+Nothing was padded or cut beyond that, and every unit keeps its size. The
+measured figures are from run record 006.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Estimate
+     - First estimate
+     - Corrected plan
      - Measured
    * - Partition cells
      - 26,000
-     - 62,558 at synthesis (ENGINES = 2)
+     - 39,000
+     - 36,638 at synthesis
    * - Partition core
      - 169 x 113 um
-     - 203.0 x 136.1 um
+     - 185 x 123 um
+     - 184.464 x 123.120 um
    * - Partition utilization
      - 53%
-     - 53% placed
+     - 53%
+     - 53.0% at the outline, 52% placed
    * - Top cells (without partitions)
      - 14,000
-     - 29,874 at synthesis
+     - 30,000
+     - 20,648 at synthesis
    * - Top core
      - 780 x 312 um
-     - 915.8 x 367.2 um
+     - 850 x 345 um
+     - 841.536 x 336.960 um
    * - Spine height
      - 70 um
-     - 86.4 um
+     - 
+     - 82.08 um
    * - Partition power
      - 45 mW
+     - 
      - not yet measured
    * - Total power
      - 0.37 W
+     - 
      - not yet measured
 
-The partition holds more than twice the planned cells, mostly the six lanes
-(5,319 cells each), the two sorters (6,376 each) and the ring controller
-(4,460). One engine a partition would bring
-it near 33,600 cells but would halve the rate below the required 250 M
-queries/s, so both engines stay. The top holds twice its plan because the
-dispatch queues (eight queries of 93 bits for each partition) alone take
-about 22,000 cells.
+The partition's largest units are the three lanes (5,426 cells each), the
+sorter (6,377), the ring controller (4,460) and the crossbar (2,324). The
+dispatch queues, now four queries of 93 bits for each partition, take 12,214
+of the top's cells, and the result collector 6,366.

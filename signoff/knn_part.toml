@@ -24,6 +24,11 @@ sdc = ["constraints/knn_part.shift.sdc"]
 name = "fakeram_256x64"
 model = ["tb/knn_tb_pkg.sv", "tb/fakeram_256x64.v"]
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, transparent while the launching flop's clock is low"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_out*"]

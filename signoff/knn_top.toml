@@ -34,6 +34,11 @@ lef = "build/flow/knn_part/results/knn_part.lef"
 gds = "build/flow/knn_part/results/6_final.gds"
 lib = { slow = "build/flow/knn_part/results/knn_part_slow.lib", typical = "build/flow/knn_part/results/knn_part_typical.lib", fast = "build/flow/knn_part/results/knn_part_fast.lib" }
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, transparent while the launching flop's clock is low"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_out*"]

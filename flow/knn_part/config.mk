@@ -51,7 +51,10 @@ export MAX_ROUTING_LAYER = M6
 
 # Placement
 export PLACE_DENSITY = 0.60
+# The global placement hook stitches four scan chains by placement and
+# writes the flop-to-chain map beside the results.
 export POST_GLOBAL_PLACE_TCL = $(KNN_SCRIPTS)/place_connect.tcl
+export KNN_SCAN_CHAINS = 4
 export POST_DETAIL_PLACE_TCL = $(KNN_SCRIPTS)/place_repair.tcl
 export HOLD_SLACK_MARGIN = 10
 

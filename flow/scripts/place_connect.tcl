@@ -1,4 +1,10 @@
-# Supply connection after global placement
+# Supply connection and scan chains after global placement
 
 # Connect the buffers that timing-driven placement added
 global_connect
+
+# Stitch the scan chains by placement
+if { [info exists ::env(KNN_SCAN_CHAINS)] } {
+  source [file join [file dirname [info script]] scan_stitch.tcl]
+  global_connect
+}
