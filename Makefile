@@ -264,6 +264,9 @@ clean-flow:
 
 FORCE:
 
-all: part-place part-image top-floorplan check-floorplan
+all: part-gds part-abstract part-image top-gds check-floorplan
 include $(ROOT)/mk/top.mk
 include $(ROOT)/mk/verify.mk
+include $(ROOT)/mk/scan.mk
+include $(ROOT)/mk/checks.mk
+include $(ROOT)/mk/signoff.mk

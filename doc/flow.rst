@@ -150,6 +150,190 @@ writes ``reports/3_place_setup.rpt`` (slow corner) and
 tree. The SDC carries 5% OCV, and 10% on the SRAMs, whose view is typical
 only.
 
+Scan chains
+-----------
+
+``scan_stitch.tcl`` stitches the chains right after global placement, from
+``place_connect.tcl``, so that detailed placement legalizes the new cells and
+the later repair steps see the scan paths. ``KNN_SCAN_CHAINS`` gives the
+level's chain count (4 for knn_part, 8 for knn_top). The script finds every
+scan flop, clock gate and scan port by query and traces each flop's clock
+back through buffers, inverters and clock gates. The net at the end of that
+trace (a clock port, or the output of a ``knn_clock_mux``) is the flop's
+domain, and the nearest clock gate is its branch. Each domain gets one
+chain, and every further chain goes to the domain whose chains are longest.
+Within a domain the branches are visited nearest first, starting at the scan
+ports, and the flops of a branch are ordered in a serpentine over its
+bounding box. The ordered list is then cut into chains of equal length, so
+a chain changes branch only where one branch ends. The script stops with an
+error on a register that has no scan input, on more domains than chains and
+on a chain of more than 2,000 flops.
+
+``scan_in[c]`` drives the first ``SI`` of chain c. The tie cell (and any port
+buffer behind it) that held ``scan_out[c]`` low is removed, and a
+``BUFx2_ASAP7_75t_R`` placed at the port drives it from the last flop. The
+ASAP7 scan flop has only ``QN``, so the data inverts at every stage. At the
+top, the ports from 8 on pass straight to the partitions (port 8+4p+c is
+chain c of ``u_part<p>``), and the script only records those links.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chain
+     - Domain
+     - Flops
+     - Lockup latches
+   * - knn_part
+     - 0, 1
+     - ``core_clk``
+     - 1,095 each
+     - 21, 0
+   * - knn_part
+     - 2, 3
+     - ``core_clk``
+     - 1,094 each
+     - 7, 14
+   * - knn_top
+     - 0 to 2
+     - ``core_clock`` (``u_core_clock_mux``)
+     - 1,303 each
+     - 14, 14, 15
+   * - knn_top
+     - 3 to 6
+     - ``core_clock``
+     - 1,302 each
+     - 19, 14, 16, 21
+   * - knn_top
+     - 7
+     - ``bus_clock`` (``u_bus_clock_mux``)
+     - 107
+     - 1
+
+The figures are from run record 008. The partition's come from the flow's own global placement, whose
+domain holds 4,378 flops on 43 branches, 1,969 of them on the ungated clock.
+The top has not been placed by the flow yet. Its figures come from a plain
+global placement of an earlier top floorplan (9,228 flops), so the top's
+split will move with its netlist. Measured from cell to cell, the chains
+take about 14 mm of wire in the partition and 34 mm in the top.
+
+Lockup latches
+~~~~~~~~~~~~~~
+
+Wherever a chain passes from one clock-gate branch to another, a
+``DLLx1_ASAP7_75t_R`` is inserted. It is transparent while its clock is low
+and takes the clock of the last flop of the branch before it, so the first
+flop of the next branch captures a value that was launched half a cycle
+earlier. A gated branch can then arrive up to half a ``scan_clk`` period late
+without a hold race. The latches are placed on the flop that drives them and
+do not add a shift cycle. They count as 42 cells in knn_part and 114 in
+knn_top, and with the output buffers they add 9.5 um2 and 25.5 um2 of cell
+area. Stitching adds no flop. The clock tree later moves each latch to a
+leaf net of its own, still on the branch it leaves, and the check compares
+branches for that reason.
+
+Synchronizer stages
+~~~~~~~~~~~~~~~~~~~
+
+The first stage of every ``knn_sync`` and ``knn_reset_sync`` (register
+``sync_first``) stays out of the chains, with ``SI`` on its own ``D``, because
+it samples another domain and may settle late. The partition has no
+synchronizer. At the top four stages are left out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Domain
+   * - ``u_core_reset_sync/sync_first``
+     - ``core_clock``
+   * - ``u_mbist_ctrl/u_req_sync/sync_first``
+     - ``core_clock``
+   * - ``u_regs/u_ack_sync/sync_first``
+     - ``bus_clock``
+   * - ``u_regs/u_core_reset_sync/sync_first``
+     - ``bus_clock``
+
+The flop-to-chain map
+~~~~~~~~~~~~~~~~~~~~~
+
+The script writes ``results/scan_chains.txt`` (or ``KNN_SCAN_MAP``), one
+record a line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Fields
+   * - ``chain``
+     - chain, flops, domain, scan_in port, scan_out port, output parity, lockup latches
+   * - ``flop``
+     - chain, position (0 next to scan_in), instance, domain, branch, parity
+   * - ``lockup``
+     - chain, position of the flop it feeds, instance, clock net
+   * - ``left_out``
+     - instance, domain, reason
+   * - ``link``
+     - top scan_in port, partition instance, its scan_in and scan_out pins, top scan_out port, inversions in and out
+
+A parity is the number of inversions, modulo 2, from the chain's scan_in
+port to the flop's ``QN`` (or to scan_out for the chain). Position p of a
+chain of QN flops has parity (p + 1) mod 2.
+
+Checking the chains
+~~~~~~~~~~~~~~~~~~~
+
+``check_scan.tcl`` reads a database, or a netlist with its LEFs, and the map.
+It traces every chain back from ``scan_out`` through buffers, inverters and
+latches, and fails on a broken link, a flop out of the map's order or
+parity, a flop clocked from another domain or behind another branch than
+the map says, a missing or misclocked lockup latch, a chain over 2,000
+flops, a chain that ends on a synchronizer's first stage, a scan flop in no
+chain and a scan port that carries no chain. Run it with ``make
+scan-check-part`` and ``make scan-check-top``. ``make scan-check-fails``
+gives it the bad netlist described below, and then the good netlist with a
+limit one flop below its longest chain, and must see every fault reported.
+The check takes a few seconds.
+
+Shift simulation
+~~~~~~~~~~~~~~~~
+
+``tests/scan_shift/run.sh`` simulates a netlist in Verilator with cell models
+that Yosys writes from the kit's Liberty, a model of the clock gate and the
+bench's SRAM model. It holds ``scan_mode`` and ``scan_en`` high, runs
+``scan_clk`` at 5 ns and shifts a random stream into every chain. Once the
+longest chain is full, it reads every flop's ``QN`` by hierarchical reference
+on 16 consecutive cycles and compares it with the map's position and
+parity. It then shifts everything out and compares each ``scan_out`` with
+the stream delayed by the chain's length. At the top the partitions'
+netlists are linked in and their chains are checked through the top ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+   * - ``make scan-shift-part``
+     - The partition netlist ``SCAN_PART_NETLIST`` against ``SCAN_PART_MAP``
+   * - ``make scan-shift-top``
+     - The top netlist ``SCAN_TOP_NETLIST`` with the partition netlist linked, against both maps
+   * - ``make scan-shift-fails``
+     - A bad copy of the partition netlist, on which the simulation must fail
+
+Without ``SCAN_PART_NETLIST`` or ``SCAN_TOP_NETLIST`` the targets write a
+netlist from ``SCAN_PART_DB`` or ``SCAN_TOP_DB``, so you can point them at the
+routed results, for example::
+
+   make scan-shift-part SCAN_PART_NETLIST=build/flow/knn_part/results/6_final.v
+
+``tests/cases/scan_break.py`` makes the bad copy: two flops of chain 1
+exchange names, the ``SI`` of the middle flop of chain 2 goes back to its own
+``D``, and the middle flop of chain 3 is clocked from ``scan_mode``. The
+simulation must report the two swapped flops by name and fail chains 2 and
+3. The simulation is two-state, so it does not show an unknown value, and
+it has no delays, so it proves the connections and not shift timing, which
+is the ``shift`` mode's timing check.
+
 Partition views
 ---------------
 

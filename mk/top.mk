@@ -1,36 +1,50 @@
 # knn_top build
 
 TOP_CORES ?= 4
-TOP_WORK = $(BUILD)/knn_top
+TOP_WORK ?= $(BUILD)/knn_top
+
+# Partition views. To run the top against a copy of the views without
+# starting the partition's flow, set TOP_PART_VIEWS to the copy (under the
+# checkout, so that the stamps hash it) and TOP_PART_DEPS to nothing.
+TOP_PART_VIEWS ?= $(PART_VIEWS)
+TOP_PART_DEPS ?= $(PART_ABSTRACT)
+TOP_PART_FILES = $(addprefix $(TOP_PART_VIEWS)/,knn_part.lef knn_part_slow.lib knn_part_fast.lib)
 TOP_CONFIG = $(ROOT)/flow/knn_top/config.mk
 TOP_RESULTS = $(TOP_WORK)/results
 TOP_STAMPS = $(TOP_WORK)/stamps
 TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
   RESULTS_DIR=$(TOP_RESULTS) LOG_DIR=$(TOP_WORK)/logs REPORTS_DIR=$(TOP_WORK)/reports \
-  OBJECTS_DIR=$(TOP_WORK)/objects NUM_CORES=$(TOP_CORES) KNN_PART_VIEWS=$(PART_VIEWS)
+  OBJECTS_DIR=$(TOP_WORK)/objects NUM_CORES=$(TOP_CORES) KNN_PART_VIEWS=$(TOP_PART_VIEWS)
 
-TOP_SYNTH_VARS = $(PART_SYNTH_VARS)
+TOP_SYNTH_VARS = $(PART_SYNTH_VARS) SYNTH_MINIMUM_KEEP_SIZE
 TOP_FLOORPLAN_VARS = PRE_FLOORPLAN_TCL FOOTPRINT_TCL KNN_ASPECT_RATIO KNN_CHANNEL \
   KNN_PLL_SIZE KNN_PLL_HALO MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TAP_CELL_NAME PDN_TCL \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORNERS SLOW_LIB_FILES FAST_LIB_FILES ADDITIONAL_LEFS
 
-.PHONY: top-synth top-floorplan
+.PHONY: top-synth top-floorplan top-global-place top-place top-cts top-global-route top-route top-final top-gds
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb $(TOP_WORK)/knn_top_floorplan.png
+top-global-place: $(TOP_RESULTS)/3_3_place_gp.odb
+top-place: $(TOP_RESULTS)/3_place.odb
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-global-route: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.odb
+top-gds: $(TOP_RESULTS)/6_final.gds
 
-$(TOP_STAMPS)/synth.sha: $(PART_ABSTRACT) FORCE
+$(TOP_STAMPS)/synth.sha: $(TOP_PART_DEPS) FORCE
 	$(call stamp_inputs,$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE_SYNTH)',$(TOP_SYNTH_VARS) DONT_USE_CELLS,\
-	  $(TOP_CONFIG) $(PART_ABSTRACT))
+	  $(TOP_PART_FILES))
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.sha
 	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE_SYNTH)' do-yosys do-1_synth
 
 $(TOP_STAMPS)/floorplan.sha: $(TOP_RESULTS)/1_synth.odb FORCE
 	$(call stamp_inputs,$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE_PNR)',$(TOP_FLOORPLAN_VARS) DONT_USE_CELLS,\
-	  $(TOP_CONFIG) $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(SCRIPTS)/scan_swap.tcl \
-	  $(PART_ABSTRACT))
+	  $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(SCRIPTS)/scan_swap.tcl \
+	  $(TOP_PART_FILES))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sha
 	$(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE_PNR)' do-floorplan
@@ -38,6 +52,83 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sha
 $(TOP_WORK)/knn_top_floorplan.png: $(TOP_RESULTS)/2_floorplan.odb $(SCRIPTS)/save_image.tcl
 	KNN_DB=$< KNN_IMAGE=$@ KNN_RESOLUTION=0.6 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_init -threads 2 $(SCRIPTS)/save_image.tcl
+
+# Placement, clock tree, routing and the final database, one stamp a stage.
+# Each stage writes its database, so a rerun starts at the first stage
+# whose inputs changed. The top's stamps hash each stage's own variables
+# and the files they name, not the whole configuration, so that a routing
+# setting does not send the top back to synthesis.
+TOP_PLACE_VARS = PLACE_DENSITY PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_TCL POST_DETAIL_PLACE_TCL \
+  SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
+  KNN_EAST_STRIP KNN_CHANNEL KNN_PLL_SIZE KNN_PLL_HALO CORNERS SLOW_LIB_FILES FAST_LIB_FILES
+TOP_CTS_VARS = PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING KNN_FLOW_SDC CTS_ARGS \
+  KNN_PART_INSERTION SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN CORNERS SLOW_LIB_FILES FAST_LIB_FILES
+TOP_ROUTE_VARS = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  MIN_CLK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT SKIP_INCREMENTAL_REPAIR DETAILED_ROUTE_ARGS \
+  SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN CORNERS SLOW_LIB_FILES FAST_LIB_FILES
+TOP_FINAL_VARS = PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL PWR_NETS_VOLTAGES GND_NETS_VOLTAGES \
+  KNN_SUPPLY KNN_PART_POWER KNN_BUMP_PITCH KNN_BUMP_SIZE \
+  CORNERS SLOW_LIB_FILES FAST_LIB_FILES
+TOP_GDS_VARS = ADDITIONAL_GDS GDS_ALLOW_EMPTY
+TOP_PNR = $(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE_PNR)'
+
+$(TOP_STAMPS)/global_place.sha: $(TOP_RESULTS)/2_floorplan.odb FORCE
+	$(call stamp_inputs,$(TOP_PNR),$(TOP_PLACE_VARS) DONT_USE_CELLS,\
+	  $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc)
+
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_STAMPS)/global_place.sha
+	$(TOP_PNR) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(TOP_STAMPS)/place.sha: $(TOP_RESULTS)/3_3_place_gp.odb FORCE
+	$(call stamp_inputs,$(TOP_PNR),$(TOP_PLACE_VARS) DONT_USE_CELLS,\
+	  $(TOP_RESULTS)/3_3_place_gp.odb)
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.sha
+	$(TOP_PNR) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(TOP_STAMPS)/cts.sha: $(TOP_RESULTS)/3_place.odb FORCE
+	$(call stamp_inputs,$(TOP_PNR),$(TOP_CTS_VARS) DONT_USE_CELLS,\
+	  $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc)
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha
+	$(TOP_PNR) do-4_1_cts do-4_cts
+
+$(TOP_STAMPS)/global_route.sha: $(TOP_RESULTS)/4_cts.odb FORCE
+	$(call stamp_inputs,$(TOP_PNR),$(TOP_ROUTE_VARS) DONT_USE_CELLS,\
+	  $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc)
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/global_route.sha
+	$(TOP_PNR) do-5_1_grt
+
+$(TOP_STAMPS)/route.sha: $(TOP_RESULTS)/5_1_grt.odb FORCE
+	$(call stamp_inputs,$(TOP_PNR),$(TOP_ROUTE_VARS) DONT_USE_CELLS,\
+	  $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sha
+	$(TOP_PNR) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_STAMPS)/final.sha: $(TOP_RESULTS)/5_route.odb FORCE
+	$(call stamp_inputs,$(TOP_PNR),$(TOP_FINAL_VARS) DONT_USE_CELLS,\
+	  $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc)
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final.sha
+	$(TOP_PNR) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(TOP_STAMPS)/gds.sha: $(TOP_RESULTS)/6_final.odb FORCE
+	$(call stamp_inputs,$(TOP_PNR),$(TOP_GDS_VARS),\
+	  $(TOP_RESULTS)/6_final.odb)
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/gds.sha
+	$(TOP_PNR) do-gds
+
+# Pictures of the top at each stage
+TOP_IMAGE = KNN_RESOLUTION=0.6 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 2
+.PHONY: top-images
+top-images: $(TOP_WORK)/knn_top_floorplan.png
+	KNN_DB=$(TOP_RESULTS)/3_place.odb KNN_IMAGE=$(TOP_WORK)/knn_top_placed.png $(TOP_IMAGE) $(SCRIPTS)/save_image.tcl
+	KNN_DB=$(TOP_RESULTS)/6_final.odb KNN_IMAGE=$(TOP_WORK)/knn_top_routed.png $(TOP_IMAGE) $(SCRIPTS)/save_image.tcl
+	KNN_DB=$(TOP_RESULTS)/5_1_grt.odb KNN_IMAGE=$(TOP_WORK)/knn_top_congestion.png \
+	  KNN_GUIDES=$(TOP_RESULTS)/route.guide $(TOP_IMAGE) $(SCRIPTS)/top_congestion.tcl
 
 # Check the top floorplan
 TOP_CHECK = KNN_TOP_LAYER=M7 \

@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT = $(ROOT)/build/signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: test ci ci-steps lock-check bench-top bench-top-engines2 bench-part mutants-top coverage-top \
+.PHONY: test ci ci-steps ci-scan lock-check bench-top bench-top-engines2 bench-part mutants-top coverage-top \
   model-check reset-check early-part early-top
 
 # lock, design description and the bench at both levels
@@ -52,4 +52,8 @@ test: lock-check model-check bench-top bench-top-engines2 bench-part mutants-top
 ci:
 	$(MAKE) --no-print-directory ci-steps TOP_PART_VIEWS=$(PART_PLACED_VIEWS) TOP_PART_DEPS='$(PART_PLACED_ABSTRACT)'
 
-ci-steps: test ci-flow early-part early-top ci-top-sdc check-floorplan-fails
+ci-steps: test ci-flow ci-scan early-part early-top ci-top-sdc check-floorplan-fails
+
+# the chains stitched at global placement, and the check's failure on a bad copy
+ci-scan: $(PART_RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory scan-check-part scan-check-fails SCAN_PART_DB=$(PART_RESULTS)/3_3_place_gp.odb

@@ -50,3 +50,47 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(KNN_SCRIPTS)/top_pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Placement
+# The top's cells fill a few percent of the area outside the partitions,
+# so the target density only sets how tightly each unit packs.
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(KNN_SCRIPTS)/top_place.tcl
+export KNN_EAST_STRIP = u_collect u_regs u_mbist_ctrl u_order_count u_bus_clock_mux
+export POST_GLOBAL_PLACE_TCL = $(KNN_SCRIPTS)/top_place_post.tcl
+export POST_DETAIL_PLACE_TCL = $(KNN_SCRIPTS)/place_repair.tcl
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# Clock tree
+# The placed partition's views have no tree inside: their arcs count from
+# an ideal clock, so their clock pins are balanced as plain sinks
+# (KNN_PART_INSERTION = none). Views of the routed partition carry its
+# insertion delay, against which the tree builder balances by default.
+export KNN_PART_INSERTION ?= none
+export PRE_CTS_TCL = $(KNN_SCRIPTS)/top_cts_prepare.tcl
+export POST_CTS_TCL = $(KNN_SCRIPTS)/top_cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export KNN_FLOW_SDC = $(SDC_FILE)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L \
+  $(if $(filter none,$(KNN_PART_INSERTION)),-no_insertion_delay)
+
+# Final report
+# The drop analysis counts each partition at its planned 45 mW and feeds
+# each rail from 16 um bumps, each rail's bumps 50 um apart on M9.
+export POST_FINAL_REPORT_TCL = $(KNN_SCRIPTS)/top_final.tcl
+export KNN_SUPPLY = 0.70
+export KNN_PART_POWER = 0.045
+export KNN_BUMP_PITCH = 25
+export KNN_BUMP_SIZE = 16
+
+# GDS
+# With the placed partition's views there is no partition GDS, so the top
+# is streamed with the partition as its abstract alone. Set KNN_PART_GDS to
+# the routed partition's GDS to merge it.
+export KNN_PART_GDS ?=
+export ADDITIONAL_GDS = $(KNN_PART_GDS)
+export GDS_ALLOW_EMPTY = $(if $(KNN_PART_GDS),,knn_part)

@@ -235,8 +235,9 @@ foreach port $scan_in {
   set port_y [expr {$port_y + $y / $chain_count}]
 }
 
-# Sort the registers by domain and branch, and set aside synchronizer
-# first stages
+# Sort the registers by domain and branch. Synchronizer first stages keep
+# SI on their own D and stay out of the chains, because they sample another
+# domain and may settle late.
 set domains [dict create]
 set left_out {}
 set refused {}
@@ -448,7 +449,10 @@ proc knn_scan::place { inst x y orient } {
   $inst setPlacementStatus PLACED
 }
 
-# Stitch each chain, with a lockup latch wherever the branch changes
+# Stitch each chain, with a lockup latch wherever the branch changes. The
+# latch is transparent while the clock of the branch it leaves is low, so a
+# late clock on the next branch still captures the value of the cycle
+# before.
 set map {}
 set chain_rows {}
 set latch_total 0

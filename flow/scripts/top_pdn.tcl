@@ -26,7 +26,9 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Join each partition's M6 supply pins to the M7 straps above it
+# Join each partition's M6 supply pins to the M7 straps above it. The halo
+# is wider than the partition's own 2.16 um margin, which its obstructions
+# leave open, so that no core strap runs inside the partition's outline.
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells knn_part \
-  -halo {1.0 1.0 1.0 1.0}
+  -halo {2.2 2.2 2.2 2.2}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}

@@ -1,0 +1,32 @@
+# Top global placement result
+
+# Connect the buffers that timing-driven placement added
+global_connect
+
+# Count the east strip's units inside and outside the strip
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  set inside 0
+  set outside 0
+  foreach box [$region getBoundaries] {
+    foreach inst [$group getInsts] {
+      lassign [$inst getLocation] x y
+      if { $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax] } {
+        incr inside
+      } else {
+        incr outside
+      }
+    }
+  }
+  puts "Region [$region getName]: $inside cells inside, $outside outside"
+}
+
+# Remove the regions once global placement has used them. Legalization and
+# the later repairs add buffers there that belong to no group, and the
+# legalizer cannot move such a buffer out of a region.
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
