@@ -621,7 +621,9 @@ def make_burst(directory):
 def make_bist(directory):
     writer = CaseWriter("bist", [
         "Mark 1: start BIST here. Queries from mark 1 to mark 2 are not checked, and their points",
-        "(rows 50 to 52) may land after the run. Mark 2: the run is over and every ring is empty."])
+        "(rows 50 to 52) may land after the run. Mark 2: the run is over and every ring is empty.",
+        "Mark 3: start another run, with nothing sent until mark 4. From mark 4 to mark 5: lanes of",
+        "different lengths in every partition, played again after each BIST start of the lane-state sweep."])
     rows = range(8, 24)
     scene = lidar_scene(1009, rows, 700, 50)
     writer.load(scene.arrival())
@@ -665,6 +667,40 @@ def make_bist(directory):
         result = writer.query_at(point, offset=(-2, 1, 1), k=8)
         assert result.keys
     writer.drain()
+
+    # Lanes of different lengths in every partition. The query on row 8p+2
+    # finds 1, 3 and 6 points in rows 8p+1 to 8p+3, the one on row 8p+5
+    # finds 6, 3 and 1 in rows 8p+4 to 8p+6, so lanes 0 and 2 each end
+    # first in one query and last in the other.
+    writer.note("lane states: a run empties the rings between marks 3 and 4")
+    writer.mark(3)
+    writer.mark(4)
+    half_window = 20
+    inside = {1: [3], 2: [-9, 1, 11], 3: [-18, -11, -4, 3, 10, 17],
+              4: [-17, -10, -3, 4, 11, 18], 5: [-11, -1, 9], 6: [-3]}
+    spread = [100 + 500 * number for number in range(8)]
+    states = Scene(1012)
+    centres = {}
+    for partition in range(8):
+        centre = 2000 + 7 * partition
+        centres[partition] = centre
+        for local, offsets in inside.items():
+            row = 8 * partition + local
+            azimuths = [azimuth for azimuth in spread if abs(azimuth - centre) > half_window + 8]
+            azimuths = sorted(azimuths + [centre + offset for offset in offsets])
+            for azimuth in azimuths:
+                states.append(row, azimuth, states.position(row, azimuth))
+    writer.load(states.arrival())
+    writer.settle()
+    for local in (2, 5):
+        for partition in range(8):
+            row = 8 * partition + local
+            point = states.point(row, states.nearest_index(row, centres[partition]))
+            result = writer.query(point.x + 3, point.y + 3, point.z, centres[partition], row,
+                                  half_window=half_window, k=8)
+            assert [len(lane.candidates) for lane in result.lanes] == [len(inside[local + lane]) for lane in (-1, 0, 1)]
+    writer.drain()
+    writer.mark(5)
     return writer.finish(directory)
 
 

@@ -48,7 +48,7 @@ OPCODE_NAMES = {
 # Between the two marks, queries are not checked and points may land after
 # the rings are cleared. The closing mark clears every ring in the model.
 UNCHECKED_MARKS = {
-    "bist": [(1, 2)],
+    "bist": [(1, 2), (3, 4)],
     "resets": [(2, 3), (4, 5)],
 }
 

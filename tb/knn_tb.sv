@@ -1692,6 +1692,331 @@ module knn_tb;
     wait_drain();
   endtask
 
+  // A fresh query with the data and expected beats of another
+  function automatic int copy_query(int query);
+    int copy;
+    copy = new_query(query_data[query]);
+    for (int i = 0; i < query_count[query]; i++)
+      add_expect(copy, expect_beats[query_first[query] + i][47:0], expect_beats[query_first[query] + i][48]);
+    return copy;
+  endfunction
+
+  // A query that waits at the port through the run sees only empty rings
+  function automatic void expect_empty(int query);
+    query_first[query] = expect_beats.size();
+    query_count[query] = 0;
+    query_mode[query] = MODE_CHECK;
+    add_expect(query, no_neighbor(query_data[query][95:88]), 1'b1);
+  endfunction
+
+  // Lane-state section of the bist case: its first record, the query on
+  // row 8p+2 (kind 0) and on row 8p+5 (kind 1) of every partition, and the
+  // offsets from each query's acceptance to the fall of qry_ready
+  localparam int STATE_STEP = 4;
+  localparam int STATE_STRETCH = 4;
+  localparam int STATE_SECOND_FROM = 16;
+  localparam int STATE_EXTRA_ROUNDS = 4;
+  localparam int OPENING_CYCLES = 6;
+
+  int section_start = 0;
+  int section_query [2][8];
+  int section_span = 0;
+  bit state_offsets [2][8][int];
+  bit opening_offsets [int];
+
+  // START is written from a planned hclk falling edge, and qry_ready falls
+  // a fixed number of core edges after the first core edge that follows the
+  // end of the write's data phase. The bench measures that number once and
+  // then places the queries by it.
+  realtime hclk_step = 0.0;
+  int stop_residual = -1;
+
+  task automatic measure_hclk_step();
+    realtime first;
+    @(negedge hclk);
+    first = $realtime;
+    @(negedge hclk);
+    hclk_step = $realtime - first;
+  endtask
+
+  // Earliest hclk falling edge from which a START makes qry_ready fall at
+  // edge earliest_stop or later, clear of any core edge
+  function automatic void plan_start(longint earliest_stop, output realtime write_time, output longint first_edge);
+    realtime data_end;
+    realtime gap;
+    for (int n = 1; n < 1000; n++) begin
+      write_time = hclk_fall_time + n * hclk_step;
+      data_end = write_time + 1.5 * hclk_step;
+      first_edge = longint'($floor(data_end / period_ns + 0.5)) + 1;
+      gap = (real'(first_edge) - 0.5) * period_ns - data_end;
+      if (gap > 0.05 && gap < period_ns - 0.05 && first_edge + stop_residual >= earliest_stop)
+        return;
+    end
+  endfunction
+
+  task automatic wait_until(realtime write_time);
+    while ($realtime < write_time - 0.001)
+      @(negedge hclk);
+  endtask
+
+  // Find the fall of qry_ready after a START from a planned edge
+  task automatic calibrate_start(string what);
+    realtime write_time;
+    longint first_edge;
+    longint start_edge;
+    int cycles;
+    stop_residual = 0;
+    plan_start(core_edges + 4, write_time, first_edge);
+    fork
+      begin
+        wait_until(write_time);
+        start_bist(start_edge);
+        wait_bist(start_edge, what, cycles);
+      end
+      begin
+        while (qry_ready === 1'b1)
+          wait_cycles(1);
+        stop_residual = int'(core_edges - first_edge);
+      end
+    join
+    note($sformatf("%s: qry_ready fell %0d core edges after the first edge past the START data phase", what, stop_residual));
+  endtask
+
+  // Play the section again on empty rings, with fresh queries
+  task automatic replay_section();
+    for (int i = section_start; i < record_count; i++)
+      if (records[i][127:120] == OP_QUERY)
+        query_of_record[i] = copy_query(query_of_record[i]);
+    cursor = section_start;
+    play(5);
+    wait_drain();
+  endtask
+
+  // Send the queries of one kind to partitions 0 to 7 on consecutive
+  // cycles, and time START so that qry_ready falls the given number of
+  // cycles after the first is accepted. Queries still waiting when
+  // the ports close are taken after the run and must see empty rings. The
+  // ports are then offered a point and a burst of queries in the first
+  // cycles after the run.
+  task automatic abort_in_lane_states(int kind, int round, int delay);
+    int copies [8];
+    int burst [$];
+    int query;
+    int target;
+    int held_row;
+    int opening;
+    int offset;
+    longint stop_edge;
+    longint open_edge;
+    longint start_edge;
+    longint first_edge;
+    longint planned_stop;
+    realtime write_time;
+    int cycles;
+    bit sent;
+    string what;
+
+    what = $sformatf("BIST %0d cycles into the row %s queries", delay, kind == 0 ? "8p+2" : "8p+5");
+    for (int partition = 0; partition < 8; partition++) begin
+      copies[partition] = copy_query(section_query[kind][partition]);
+      query_mode[copies[partition]] = MODE_ABORT;
+    end
+    target = (round + 5) % 8;
+    held_row = 8 * ((round + 3) % 8);
+    opening = round % OPENING_CYCLES;
+    stop_edge = -1;
+    open_edge = -1;
+    sent = 1'b0;
+    plan_start(core_edges + delay + 3, write_time, first_edge);
+    planned_stop = first_edge + stop_residual;
+    fork
+
+      // Queries, then a point held at the closed port
+      begin
+        while (core_edges < planned_stop - delay - 1)
+          wait_cycles(1);
+        for (int partition = 0; partition < 8; partition++)
+          send_query(copies[partition]);
+        sent = 1'b1;
+        while (stop_edge < 0)
+          wait_cycles(1);
+        send_point(make_point(held_row, random_range(0, 4095)));
+      end
+
+      // START from the planned edge
+      begin
+        wait_until(write_time);
+        start_bist(start_edge);
+        wait_bist(start_edge, what, cycles);
+      end
+
+      // Watch the query port close and open again, then send the burst
+      begin
+        while (qry_ready === 1'b1)
+          wait_cycles(1);
+        stop_edge = core_edges;
+        if (stop_edge != planned_stop)
+          note($sformatf("%s: qry_ready fell at edge %0d, planned for %0d", what, stop_edge, planned_stop));
+        for (int partition = 0; partition < 8; partition++)
+          if (query_accept_edge[copies[partition]] < 0)
+            expect_empty(copies[partition]);
+          else
+            state_offsets[kind][partition][int'(stop_edge - query_accept_edge[copies[partition]])] = 1'b1;
+        while (qry_ready !== 1'b1)
+          wait_cycles(1);
+        open_edge = core_edges;
+        wait_cycles(opening);
+        while (!sent)
+          wait_cycles(1);
+        for (int i = 0; i < 6; i++) begin
+          query = new_query(make_query(8 * target + 2 + i % 4, free_tag(200 + 8 * i + round % 8), 8, random_range(0, 4095)));
+          add_expect(query, no_neighbor(query_data[query][95:88]), 1'b1);
+          burst.push_back(query);
+          send_query(query);
+        end
+      end
+    join
+
+    // Count the dropped queries and the cycles of the burst after the opening
+    check_dropped(what);
+    foreach (burst[i]) begin
+      offset = int'(query_accept_edge[burst[i]] - open_edge);
+      if (offset >= 1 && offset <= OPENING_CYCLES)
+        opening_offsets[offset] = 1'b1;
+    end
+
+    // The held point is number 0 of its row and the only point near it
+    if (row_points[held_row].size() != 1) begin
+      error($sformatf("%s: the point offered after the query port closed was not taken after the run", what));
+      return;
+    end
+    query = new_query(make_query(held_row, free_tag(190 + round % 8), 8, int'(row_points[held_row][0].data[59:48])));
+    place_query(query);
+    expect_from_points(query);
+    send_query(query);
+    wait_drain();
+    if (verbose)
+      note($sformatf("%s: qry_ready fell at edge %0d and rose at edge %0d", what, stop_edge, open_edge));
+  endtask
+
+  // Send one query of the section alone, then again while points stream
+  // into its three rows beyond its window. With only one engine busy, every
+  // write finds a cycle that the engine does not use, so the writes must not
+  // lengthen the search. The start may wait one cycle for a cycle of its
+  // engine, which allows one cycle either way.
+  task automatic writes_beside_search(int partition);
+    int query;
+    int alone;
+    int beside;
+    int row;
+    query = copy_query(section_query[0][partition]);
+    send_query(query);
+    wait_drain();
+    alone = int'(query_done_edge[query] - query_accept_edge[query]);
+    row = int'(query_data[query][87:82]);
+    query = copy_query(section_query[0][partition]);
+    fork
+      send_query(query);
+      for (int i = 0; i < 11; i++)
+        for (int lane = -1; lane <= 1; lane++)
+          send_point(make_point(row + lane, 3975 + 10 * i));
+    join
+    wait_drain();
+    beside = int'(query_done_edge[query] - query_accept_edge[query]);
+    note($sformatf("partition %0d: a lone search takes %0d cycles, %0d with 33 writes to its rows", partition, alone, beside));
+    if (beside > alone + 1 || beside < alone - 1)
+      error($sformatf("partition %0d: writes to the rows of a lone search changed its latency from %0d to %0d cycles",
+                      partition, alone, beside));
+  endtask
+
+  function automatic int first_offset(int kind);
+    return kind == 0 ? 0 : STATE_SECOND_FROM;
+  endfunction
+
+  function automatic bit stretch_seen(int kind, int partition, int offset);
+    for (int i = offset; i < offset + STATE_STRETCH; i++)
+      if (state_offsets[kind][partition].exists(i))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Abort the searches of every partition in each state of their lanes
+  task automatic bist_in_lane_states();
+    int query;
+    int row;
+    int kind;
+    int round;
+    int aim;
+    int missing;
+    string list;
+
+    // Empty the rings, then load the section and run its queries once
+    note("lane states: BIST starts in every state of the three lanes");
+    play(3);
+    measure_hclk_step();
+    calibrate_start("run before the lane states");
+    play(4);
+    section_start = cursor;
+    play(5);
+    wait_drain();
+    for (int i = section_start; i < record_count; i++)
+      if (records[i][127:120] == OP_QUERY) begin
+        query = query_of_record[i];
+        row = int'(query_data[query][87:82]);
+        kind = row % 8 == 2 ? 0 : 1;
+        section_query[kind][row / 8] = query;
+        if (kind == 0 && (section_span == 0 || query_done_edge[query] - query_accept_edge[query] < section_span))
+          section_span = int'(query_done_edge[query] - query_accept_edge[query]);
+      end
+    note($sformatf("lane states: the first stream of the section ends %0d cycles after its query was accepted", section_span));
+    for (int partition = 0; partition < 8; partition++)
+      writes_beside_search(partition);
+
+    // Sweep the start across the search and the result beats, then aim
+    // further rounds at the stretches that the sweep missed. The lanes of
+    // the two kinds differ only once the binary search is over, so the
+    // second kind starts its sweep there.
+    for (kind = 0; kind < 2; kind++) begin
+      round = 0;
+      for (int delay = first_offset(kind); delay <= section_span + 7; delay += STATE_STEP) begin
+        abort_in_lane_states(kind, round++, delay);
+        replay_section();
+      end
+      for (int extra = 0; extra < STATE_EXTRA_ROUNDS; extra++) begin
+        aim = -1;
+        for (int partition = 0; partition < 8 && aim < 0; partition++)
+          for (int offset = first_offset(kind); offset + STATE_STRETCH <= section_span && aim < 0; offset += STATE_STRETCH)
+            if (!stretch_seen(kind, partition, offset))
+              aim = offset + partition + 1;
+        if (aim < 0)
+          break;
+        abort_in_lane_states(kind, round++, aim);
+        replay_section();
+      end
+    end
+
+    // Every partition must have seen the start in every stretch of its
+    // search, and queries must have come in each of the first cycles after
+    // the run
+    for (kind = 0; kind < 2; kind++)
+      for (int partition = 0; partition < 8; partition++) begin
+        missing = 0;
+        list = "";
+        foreach (state_offsets[kind][partition][offset])
+          list = {list, $sformatf(" %0d", offset)};
+        for (int offset = first_offset(kind); offset + STATE_STRETCH <= section_span; offset += STATE_STRETCH)
+          if (!stretch_seen(kind, partition, offset))
+            missing++;
+        note($sformatf("lane states: row 8p+%0d queries of partition %0d stopped at offsets%s", kind == 0 ? 2 : 5, partition, list));
+        if (missing > 0)
+          error($sformatf("lane states: row 8p+%0d queries of partition %0d missed %0d stretches of %0d cycles",
+                          kind == 0 ? 2 : 5, partition, missing, STATE_STRETCH));
+      end
+    for (int offset = 1; offset <= OPENING_CYCLES; offset++)
+      if (!opening_offsets.exists(offset))
+        error($sformatf("no query was accepted %0d cycles after qry_ready rose at the end of a run", offset));
+  endtask
+
   // BIST in mid-traffic, back to back and with stuck bits
   task automatic run_bist_test();
     longint start_edge;
@@ -1732,9 +2057,8 @@ module knn_tb;
     if (hold_query < 0 || !query_aborted[hold_query])
       error($sformatf("the stream under way at the BIST start (query %0d) was not closed by a no-neighbor beat", hold_query));
 
-    // Queries and points after BIST
-    play(0);
-    wait_drain();
+    // Queries and points after BIST, then BIST in every lane state
+    bist_in_lane_states();
 
     // Two runs back to back, stuck bits only in the second
     run_bist("clean run");
@@ -2499,6 +2823,8 @@ module knn_tb;
       watchdog_ns = 500000;
     if ($value$plusargs("test=%s", name) && name == "sweeps")
       watchdog_ns = 200000;
+    if ($value$plusargs("test=%s", name) && name == "bist")
+      watchdog_ns = 400000;
     void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
     #(watchdog_ns * 1.0);
     error($sformatf("watchdog: run still going after %0d ns", watchdog_ns));

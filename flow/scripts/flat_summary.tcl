@@ -1,4 +1,4 @@
-# Summary of the flat timing sessions
+# Summary of the flat sessions and level figures
 
 set usage "usage: flat_summary.tcl timing FLAT_OUT SESSION ... | levels FLAT_OUT UTILIZATION_DIR SESSION ..."
 if {[llength $argv] < 3} {

@@ -37,6 +37,19 @@ foreach name {KNN_TOP_NETLIST KNN_PART_NETLIST KNN_TOP_SPEF KNN_PART_SPEF KNN_SD
   }
 }
 
+# Make sure each SPEF is of its own level
+foreach {name design} {KNN_TOP_SPEF knn_top KNN_PART_SPEF knn_part} {
+  set file [open $::env($name)]
+  set header [read $file 2000]
+  close $file
+  if {![regexp -line {^\*DESIGN\s+"?([^"\s]+)"?} $header -> found]} {
+    fail "$::env($name) has no *DESIGN line"
+  }
+  if {$found ne $design} {
+    fail "$name $::env($name) is a SPEF of $found, not $design"
+  }
+}
+
 # Take cell libraries of the session's corner alone, so that no two
 # corners mix. The SRAM has its typical view only.
 foreach lib $::env(KNN_LIBS) {
@@ -170,10 +183,18 @@ foreach part $partitions {
   fail $message
 }
 
-# Find the partition of a pin, or top
+# Find the partition of a pin from the hierarchy, or top
 proc level {pin} {
-  if {[regexp {^(u_part[0-7])/} [get_full_name $pin] -> part]} {
-    return $part
+  if {[$pin is_top_level_port]} {
+    return top
+  }
+  set instance [$pin instance]
+  while {[set parent [$instance parent]] ne [sta::top_instance]} {
+    set instance $parent
+  }
+  set name [get_name $instance]
+  if {![$instance is_leaf] && $name in $::partitions} {
+    return $name
   }
   return top
 }
