@@ -140,6 +140,35 @@ $(PART_RESULTS)/6_final.odb: $(PART_STAMPS)/final.sha
 $(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/6_final.odb
 	$(PART_FLOW) DONT_USE_CELLS='$(DONT_USE_PNR)' do-gds
 
+# Timing ECO on the routed partition: repair with each corner's extracted
+# parasitics, route what changed, then the final report and GDS again in a
+# results folder of its own
+PART_ECO = $(PART_WORK)/eco
+PART_ECO_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_WORK) \
+  RESULTS_DIR=$(PART_ECO)/results LOG_DIR=$(PART_ECO)/logs REPORTS_DIR=$(PART_ECO)/reports \
+  OBJECTS_DIR=$(PART_WORK)/objects NUM_CORES=$(PART_CORES)
+
+.PHONY: part-eco
+part-eco: $(PART_ECO)/results/6_final.gds
+
+$(PART_STAMPS)/eco.sha: $(PART_RESULTS)/6_final.odb FORCE
+	$(call stamp_inputs,$(PART_FLOW) DONT_USE_CELLS='$(DONT_USE_PNR)',$(PART_CTS_VARS) DONT_USE_CELLS,\
+	  $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.spef $(SCRIPTS)/part_eco.tcl)
+
+$(PART_ECO)/results/6_1_fill.odb: $(PART_STAMPS)/eco.sha
+	@mkdir -p $(PART_ECO)/results $(PART_ECO)/logs $(PART_ECO)/reports
+	cp $(PART_RESULTS)/5_route.sdc $(PART_ECO)/results/5_route.sdc
+	$(PART_FLOW) DONT_USE_CELLS='$(DONT_USE_PNR)' KNN_ECO_RESULTS=$(PART_ECO)/results \
+	  RUN_SCRIPT=$(SCRIPTS)/part_eco.tcl RUN_LOG_NAME_STEM=7_eco run > $(PART_ECO)/logs/7_eco.log 2>&1 \
+	  || { tail -20 $(PART_ECO)/logs/7_eco.log; exit 1; }
+
+$(PART_ECO)/results/6_final.odb: $(PART_ECO)/results/6_1_fill.odb
+	$(PART_ECO_FLOW) DONT_USE_CELLS='$(DONT_USE_PNR)' do-6_final.sdc do-6_report
+
+$(PART_ECO)/results/6_final.gds: $(PART_ECO)/results/6_final.odb
+	$(PART_ECO_FLOW) DONT_USE_CELLS='$(DONT_USE_PNR)' do-gds
+
 # Write the partition's views, one session a corner: the LEF from the routed
 # database, each Liberty view with its own corner's cells alone
 PART_VIEWS = $(PART_RESULTS)
@@ -192,6 +221,17 @@ part-macro-report: $(PART_WORK)/reports/macro_paths.txt
 
 $(PART_WORK)/reports/macro_paths.txt: $(PART_RESULTS)/3_place.odb $(SCRIPTS)/report_macro_paths.tcl
 	KNN_DB=$< KNN_SDC=$(ROOT)/constraints/knn_part.flow.sdc \
+	  KNN_LIBS="$$($(PART_FLOW) -s print-SLOW_LIB_FILES | sed 's/^[A-Z_]*: //')" \
+	  $(OPENROAD) -exit -no_init -threads 2 $(SCRIPTS)/report_macro_paths.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+	grep -vE '^\[WARNING|^OpenROAD|^Features|^This program|^Components' $@.log > $@
+
+# The same on the final database with its extracted parasitics and clock tree
+.PHONY: part-routed-report
+part-routed-report: $(PART_WORK)/reports/macro_paths_routed.txt
+
+$(PART_WORK)/reports/macro_paths_routed.txt: $(PART_RESULTS)/6_final.odb $(SCRIPTS)/report_macro_paths.tcl
+	KNN_DB=$< KNN_SPEF=$(PART_RESULTS)/6_final.spef KNN_PROPAGATED=1 KNN_SDC=$(ROOT)/constraints/knn_part.flow.sdc \
 	  KNN_LIBS="$$($(PART_FLOW) -s print-SLOW_LIB_FILES | sed 's/^[A-Z_]*: //')" \
 	  $(OPENROAD) -exit -no_init -threads 2 $(SCRIPTS)/report_macro_paths.tcl > $@.log 2>&1 \
 	  || { tail -20 $@.log; exit 1; }

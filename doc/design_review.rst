@@ -5,7 +5,8 @@ The plan was reviewed by working concrete cases through it, and each row
 below is a fault that one of those cases showed. Rows DR1 to DR11 were found
 before any RTL was written. Rows DR12 to DR16 come from a second reading of
 the plan against the first RTL, and each was checked on the design by the test
-named in its row.
+named in its row. Rows DR17 to DR25 come from the review of the trial netlist
+and from the first clock tree of the one-engine partition.
 
 .. list-table::
    :header-rows: 1
@@ -96,3 +97,48 @@ named in its row.
      - medium
      - Each ring numbers its points modulo 1024 and returns bits 9:8 as a lap field taken from the distance, which now saturates at 2\ :sup:`28`-1. The interface specification gives the history to keep (1024 points a row) and the limit (768 later points) within which a result names one point.
      - ``burst`` (its point number run: a full ring written during waiting queries and held results, every beat matched to its point by number and distance)
+   * - DR17
+     - With two engines a partition the trial synthesis counted 62,558 cells a partition against the planned 26,000, 2.4 times the plan.
+     - high
+     - ``ENGINES`` = 1, the value nearest the plan, which gives 36,638 cells. The planned sizes become 39,000 a partition and 30,000 at the top, and the rate goal 125 M queries/s for eight engines. ``ENGINES`` = 2 stays a tested build.
+     - Run record 006, the bench at both engine counts in CI (``workload``, figure ``mqps``)
+   * - DR18
+     - The eight-entry dispatch queues took 22,000 of the top's 29,874 cells at a depth that no measurement had set.
+     - medium
+     - The depth is the smallest that meets the rate goal with 5% margin at one engine: four entries (138.4 M queries/s, against 126.4 at two and 139.7 at eight). No registered ready lies in the queue's input loop, so the receiver rule of DR2 sets no minimum for it.
+     - Run record 006, ``workload`` and ``column``
+   * - DR19
+     - The search step had +9.29 ps at placement with ideal clocks, less than the skew that a clock tree can put between a read register and its macro.
+     - high
+     - Each SRAM hangs on the leaf net that clocks most of its read registers, and the read registers can be clocked early by a scripted step (``KNN_READ_EARLY_LEVELS``) with the SRAM clocks on time.
+     - Run record 006 (step slack and hold buffers after the tree) and run record 009 (after routing)
+   * - DR20
+     - The partition port hold budgets (-10 ps in, -55 ps out) were estimates, not derived from the spine's wires.
+     - medium
+     - Derived from the placed top: the earliest arrival at each partition pin at FF relative to the partition clock pin's mean arrival.
+     - Run record 011
+   * - DR21
+     - The top's SDCs derated ``fakeram_256x64``, which the top's own flow cannot see (STA-0354), so a constraint matched nothing.
+     - low
+     - The SRAM derates moved to ``constraints/knn_flat.sdc``, which only flat timing reads. CI fails on any constraint that matches nothing in the top's synthesis, and did so on the old top log.
+     - ``make ci-top-sdc`` in CI
+   * - DR22
+     - Mutants 95 and 99 (flush terms of the lane valid flags) and 102 (the partition's query-ready history after BIST) survived every bench run.
+     - low
+     - Tests with a BIST start in each state of a lane's search and queries in the cycles right after a BIST run.
+     - Run record 007
+   * - DR23
+     - The sorters, not the ring writer and the BIST engine, sat in the partition's south band, against the plan.
+     - low
+     - No region. The sorter sits next to the result pins, and the write and BIST paths into the macros keep +183 ps and +329.5 ps of slack at placement.
+     - Run record 006, ``make part-macro-report``
+   * - DR24
+     - The top outline was drawn around the two-engine partition of 203.0 x 136.1 um.
+     - medium
+     - The outline is derived again from the one-engine partition (188.784 x 127.440 um): core 841.536 x 336.960 um at 2.50:1, spine 82.08 um.
+     - Run record 011, ``make check-floorplan``
+   * - DR25
+     - The partition's ``rst_n`` port drove every synchronous reset of the partition directly. With the port budget of 600 ps outside, the reset had 400 ps to reach about 4,400 flops, and the first clock tree missed by 96.9 ps on 110 such paths.
+     - high
+     - The partition registers ``rst_n`` at the port, like every other input, and its reset follows the top's by two cycles. The BIST start still reaches the partitions two cycles after they leave reset.
+     - Run record 006, ``resets`` and the four-state reset simulation

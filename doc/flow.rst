@@ -16,18 +16,30 @@ Running the flow
    * - Target
      - Runs
    * - ``make``
-     - Every target below, from the committed files
+     - Both levels to GDS and the partition's views, from the committed files
+   * - ``make signoff``
+     - ``make``, then the whole ``signoff run`` of each level, the scan shift
+       simulations on the final netlists, the reset simulation and the checks
+       across levels, and a summary in ``build/signoff/summary.txt``
    * - ``make part-synth``, ``part-floorplan``, ``part-place``
-     - knn_part up to synthesis, floorplan (with taps and grid) or detailed placement
-   * - ``make part-abstract``
-     - LEF and slow and fast Liberty of the placed knn_part, one session a corner
-   * - ``make top-synth``, ``top-floorplan``
-     - knn_top with knn_part as a hardened black box, and its floorplan picture
+     - knn_part up to synthesis, floorplan (with taps and grid) or detailed
+       placement, with the scan chains stitched after global placement
+   * - ``make part-cts``, ``part-global-route``, ``part-route``, ``part-final``, ``part-gds``
+     - knn_part through the clock tree, global and detailed routing, the final
+       database with its parasitics, and the GDS
+   * - ``make part-abstract``, ``part-placed-abstract``
+     - LEF and Liberty views of the routed (or the placed) knn_part, one session a corner
+   * - ``make part-macro-report``
+     - Where the partition's units were placed and the slack of the paths into the macros
+   * - ``make top-synth`` to ``top-gds``
+     - knn_top with knn_part as a hardened block, stage by stage
    * - ``make ci-flow``
      - knn_part through global placement, then the constraint, supply and floorplan checks
    * - ``make check-floorplan``
      - The floorplan and scan check on the placed knn_part, the top floorplan
        and the committed bad floorplan, which must be rejected
+   * - ``make scan-check-part``, ``scan-shift-part`` and their top and failing forms
+     - The chain check and the shift simulation (see `Scan chains`_)
 
 A stage reruns only when the hash of its inputs changes: the values of its
 flow variables, the content of every project file they name (RTL, SDC,
@@ -334,16 +346,48 @@ simulation must report the two swapped flops by name and fail chains 2 and
 it has no delays, so it proves the connections and not shift timing, which
 is the ``shift`` mode's timing check.
 
-Partition views
----------------
+Partition clock tree
+--------------------
 
-``abstract.tcl`` writes ``knn_part.lef`` and ``knn_part_slow.lib`` and
-``knn_part_fast.lib`` from the placed database, in one session a corner,
-because a view written with several corners loaded takes the slow
+``part_cts_pre.tcl`` sets the clock wire estimate to M5 and takes the ten
+SRAM clock pins off ``core_clk`` before the tree builder runs. Left on, the
+builder would put the macros on a tree of their own and clock them ahead of
+their read registers, which costs the search step its margin. Once the tree
+is built, ``part_cts_post.tcl`` hangs each SRAM on the leaf net that clocks
+most of its read registers (the flops that its read data drives), so a macro
+and the first flop after it see the same edge. It then sets
+``::clock_tree_built``, reads ``constraints/knn_part.flow.sdc`` again
+(``KNN_FLOW_SDC``) so that the port budgets count from the propagated clock,
+repairs setup and hold at both corners with a hold margin of 10 ps, legalizes
+and writes ``reports/4_cts_search_step.rpt`` with the search step's worst
+paths. ORFS's own repair after the tree is skipped
+(``SKIP_CTS_REPAIR_TIMING``).
+
+The design's remedy for a short search step is to clock the read registers
+early while the SRAM clocks stay on time. ``KNN_READ_EARLY_LEVELS`` moves
+every read register's clock pin that many buffer levels up the tree before
+the repair, and ``repair_clock_nets`` then sizes the loaded nets. It is 0,
+because the step met timing after the tree without it (run record 006).
+
+Partition routing and views
+---------------------------
+
+Global and detailed routing use M2 to M6 for signals and M4 to M6 for the
+clock. ORFS repairs the design and timing again on the global routes, and
+fills the rows after detailed routing. The final stage writes
+``6_final.odb``, ``6_final.v`` and ``6_final.spef``, and ``make part-gds``
+streams ``6_final.gds``. The fakeram macros have no layout in the platform,
+so their cells stay empty in the GDS, as in a stock ASAP7 block.
+
+``abstract.tcl`` writes ``knn_part.lef`` and ``knn_part_slow.lib``,
+``knn_part_typical.lib`` and ``knn_part_fast.lib`` from the routed
+database with its extracted parasitics and propagated clocks, in one session
+a corner, because a view written with several corners loaded takes the slow
 clock-to-output. The SDC is read with ``KNN_TIMING_VIEW`` set, which drops
-the port drivers that ``write_timing_model`` would add to every arc. Timing
-that rests on these views is an estimate until they are written from the
-routed partition.
+the port drivers that ``write_timing_model`` would add to every arc.
+``make part-placed-abstract`` writes the same views from the placed
+database with ideal clocks, for a top that starts before the partition is
+routed, and CI synthesizes the top against those.
 
 Top floorplan
 -------------

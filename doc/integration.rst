@@ -468,6 +468,244 @@ The views serve all three modes of the top. In ``shift`` the top delivers
 ``scan_clk`` on the same ``core_clk`` pin, and ``scan_en`` has no arc in the
 views because every top mode holds it constant.
 
+Checks across both levels
+-------------------------
+
+Sign-off judges each level alone, and times the top with the partition's
+Liberty view. Four of the project's own checks look at both levels together.
+They read the final netlists of the two full ``signoff run`` folders, link the
+top with the partition netlist in ``u_part0`` to ``u_part7``, and print their
+progress and a closing PASS or FAIL line. Each exits non-zero on a failure,
+and a missing file, an unparsed line or a crash is a failure too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Reads
+     - Bound
+   * - ``make flat-timing``
+     - Both ``layout/final.v``, both ``parasitics/SS.spef`` and
+       ``parasitics/FF.spef``, the top's mode SDC and
+       ``constraints/knn_flat.sdc``
+     - No negative slack in any class of path, and every net with a load
+       annotated
+   * - ``make level-figures``
+     - Both ``layout/final.odb`` and the figures of the flat sessions
+     - Every figure found
+   * - ``make vt-share``
+     - Both ``layout/final.v``
+     - SLVT at most 35% of the standard cells of both levels
+   * - ``make bist-map``
+     - Both ``layout/final.v``
+     - Every macro's fail bit wired as the register map gives it
+   * - ``make checks``
+     - All four, in that order, each one run even when an earlier one fails
+     -
+
+Run ``make flat-timing`` before ``make level-figures``, which reads its
+sessions. The targets write to ``build/checks`` (``CHECKS_OUT``). They use
+at most two threads (``CHECK_THREADS``).
+
+Inputs
+~~~~~~
+
+By default the checks read ``build/signoff/knn_top`` and
+``build/signoff/knn_part``, the default ``--out`` folders of the two
+sign-off runs. If you ran sign-off into other folders, name them on make's
+command line, or name single files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+   * - ``TOP_RUN``, ``PART_RUN``
+     - ``build/signoff/knn_top``, ``build/signoff/knn_part``
+   * - ``TOP_NETLIST``, ``PART_NETLIST``
+     - ``layout/final.v`` of each run
+   * - ``TOP_DB``, ``PART_DB``
+     - ``layout/final.odb`` of each run
+   * - ``TOP_SPEF_SS``, ``TOP_SPEF_FF``, ``PART_SPEF_SS``, ``PART_SPEF_FF``
+     - ``parasitics/SS.spef`` and ``parasitics/FF.spef`` of each run
+
+For example::
+
+   make flat-timing level-figures TOP_RUN=build/signoff/top_eco PART_RUN=build/signoff/part_eco
+
+Before routing, ``make flat-estimate`` writes netlists and placement
+estimates of the parasitics from the flow's databases (``ESTIMATE_PART_DB``
+and ``ESTIMATE_TOP_DB``, by default ``3_place.odb`` of each level) into
+``build/checks/estimate``, laid out like the sign-off folders. Both corners
+get the same estimate, because the platform has one set of layer RC values.
+Time them with::
+
+   make flat-timing TOP_RUN=build/checks/estimate/knn_top PART_RUN=build/checks/estimate/knn_part
+
+Flat timing
+~~~~~~~~~~~
+
+``flow/scripts/flat_timing.tcl`` runs in one ``sta`` session for each mode
+and corner, so that delays of two corners never mix. Two sessions run side by
+side. A session took about 6 minutes on the placed partition and a placed
+top, so the six take about 20 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Libraries
+     - Checks
+   * - ``func``, ``mbist``, ``shift`` at SS
+     - The kit's SS Liberty of every threshold voltage, ``fakeram_256x64``
+     - Setup and hold
+   * - ``func``, ``mbist``, ``shift`` at FF
+     - The kit's FF Liberty, ``fakeram_256x64``
+     - Hold
+
+``fakeram_256x64`` has one typical view, which both corners read, so its
+figures are estimates. Each session checks that the ``*DESIGN`` line of each
+SPEF names its own level and that every cell library is of the session's
+corner. It reads the top's SPEF, then the partition's SPEF once for each
+instance (``read_spef -path u_partN``), and stops with FAIL if a driver
+whose net has a load is left unannotated. Drivers
+without a load (unused inputs and the clock tree's dummy loads) are counted
+apart. The session then sets
+``clock_tree_built``, reads ``constraints/knn_top.<mode>.sdc`` and
+``constraints/knn_flat.sdc``, propagates every clock and reads the SPEF files
+again, because a port load set after them is timed without them until then.
+
+Each endpoint counts once in each path group, in the class of its worst
+path, by where that path starts and ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Paths
+   * - ``partition``
+     - From a partition's flop or port to a flop or port of the same partition
+   * - ``partition_sram``
+     - As ``partition``, starting or ending at an SRAM pin
+   * - ``partition_to_top``
+     - From a partition to a top flop or top output
+   * - ``top_to_partition``
+     - From a top flop or top input into a partition
+   * - ``top``
+     - Between top flops and top ports
+   * - ``between_partitions``
+     - From one partition to another, which the floorplan never has
+
+Each session writes ``figures.txt`` (worst slack, TNS and the failing and
+total endpoint counts of each class and check), ``setup.rpt`` and
+``hold.rpt`` (the worst path of each class), ``annotation.rpt`` and
+``session.log`` under ``build/checks/flat/<mode>_<corner>``.
+``flow/scripts/flat_summary.tcl`` prints the table of all six sessions and the
+verdict.
+
+Note that the port budgets of the top's SDC count from the mean clock
+arrival, which in a flat session is the mean over the registers of both
+levels, not over the top's alone. In ``shift`` OpenSTA passes no rising
+edge through a clock gate whose ``SE`` is held at 1, so the registers behind
+the clock gates stay unclocked there. The session counts them
+(``clock.unclocked_registers``) and does not time them. Sign-off
+times them at each level.
+
+Level figures
+~~~~~~~~~~~~~
+
+``flow/scripts/flat_utilization.tcl`` reads each level's ``final.odb`` and
+gives its core area, the area of cells (taps included, fill left out) and of
+macros, and the utilization. Across the levels, the top's core holds the
+top's cells, eight times the partition's cells and the 80 SRAMs. The clock
+figures come from the flat sessions: for each clock, the latest arrival of
+its rising edge at the clock pin of every flop, with derates, relative to the
+clock's edge. The table gives the count, minimum, mean, maximum and spread
+(skew) at the top's flops, at each partition's flops, at all partition flops
+and at both levels together, and the partitions' mean insertion less the
+top's. SRAM clock pins are reported apart and left out of the flop groups.
+
+SLVT share
+~~~~~~~~~~
+
+``flow/scripts/check_vt.tcl`` counts the leaf cells of the linked design by
+the threshold voltage in their names (``_SL``, ``_L``, ``_R``). The top's own
+cells and eight copies of the partition are counted, and the share is SLVT
+over all standard cells. The SRAMs are listed and left out of the share. The
+final netlists hold no cell without a signal pin, so taps and fill are not
+counted. A cell of any other library fails the check.
+
+Macro-to-BIST map
+~~~~~~~~~~~~~~~~~
+
+``flow/scripts/bist_map.tcl`` traces fan-in cones through registers, by the
+data input of each flop and every input of a gate. Scan inputs are not
+followed, because ``scan_en`` is 0 whenever the BIST runs. It checks three
+things:
+
+* In the partition, the cone of each ``mbist_fail[i]`` reaches the read data
+  of ``g_ring[i].u_ring_ram/u_sram`` and of no other SRAM.
+* At the top, the cone of each register bit ``u_regs/fail[m]`` reaches
+  ``u_part<m/10>/mbist_fail[m%10]`` and no other partition fail pin.
+* Each ``hrdata[b]`` reads the fail bits of macros b, b+32 and b+64 alone,
+  except bit 2, which also carries STATUS.BIST_FAIL, the OR of all 80.
+
+It writes ``build/checks/bist_map/knn_bist_map.csv``, one row a macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``macro``
+     - Macro number, 10p + r
+   * - ``instance``
+     - ``u_part<p>/g_ring[<r>].u_ring_ram/u_sram``
+   * - ``partition``, ``ring``
+     - p and r
+   * - ``row``
+     - The range-image row that the ring holds, marked ``(halo)`` for rings
+       0 and 9
+   * - ``register``, ``address``, ``bit``
+     - FAIL0 (0x020) for macros 0 to 31, FAIL1 (0x024) for 32 to 63, FAIL2
+       (0x028) bits 15:0 for 64 to 79
+   * - ``fail_pin``
+     - The partition pin that the register bit reads
+   * - ``checked``
+     - ``yes`` when all three traces above passed for the macro
+
+The register names come from synthesis (``u_regs/fail[m]``, then a cell
+suffix). If they change, export ``KNN_FAIL_REGISTER`` with a regular
+expression whose first group is the macro number.
+
+Bad inputs
+~~~~~~~~~~
+
+``make checks-fail`` runs each check on inputs that it must reject, and fails
+if one of them passes or fails for another reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Input
+     - Expected failure
+   * - ``flat-timing-fail``
+     - The final netlists with no partition SPEF, then with
+       ``tests/cases/flat_partial_part.spef``, which covers two nets
+     - ``KNN_PART_SPEF is not set``, then unannotated drivers
+   * - ``vt-share-fail``
+     - ``tests/cases/vt_slvt_top.v`` and ``tests/cases/vt_slvt_part.v``
+     - An SLVT share of 59%
+   * - ``bist-map-fail``
+     - ``tests/cases/bist_map_crossed_top.v`` and
+       ``tests/cases/bist_map_crossed_part.v``
+     - Rings 3 and 4 crossed in the partition, macros 25 and 26 crossed at
+       the top, and macro 13 read on ``hrdata[12]``
+
+``flat-timing-fail`` needs the final netlists, so run it after both
+sign-off runs.
+
 Status
 ------
 

@@ -29,6 +29,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches of the scan chains, transparent while the launching flop's clock is low"
 
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the top switches the partition's clock to scan_clk, so the partition's own scan_mode port drives nothing and is kept for the interface"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_out*"]

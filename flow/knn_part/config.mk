@@ -56,6 +56,9 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(KNN_SCRIPTS)/place_connect.tcl
 export KNN_SCAN_CHAINS = 4
 export POST_DETAIL_PLACE_TCL = $(KNN_SCRIPTS)/place_repair.tcl
+# Repair to 20 ps of setup margin before detailed routing, which took the
+# first routed partition from +0.08 ps at global route to -16.87 ps
+export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 10
 
 # Clock tree

@@ -250,7 +250,8 @@ if { $design == "knn_part" } {
     foreach other $macros {
       set obox [$other getBBox]
       if { $other != $inst && [$obox xMin] == [$box xMin] \
-           && abs([microns [$obox yMin]] - [microns [$box yMax]]) < 0.05 \
+           && [microns [$obox yMin]] - [microns [$box yMax]] > -0.05 \
+           && [microns [$obox yMin]] - [microns [$box yMax]] < 2.2 \
            && abs([microns [$obox yMax]] - $core_uy) < 0.05 } {
         set flush 1
       }

@@ -40,8 +40,12 @@ set column_x [list \
   [expr {$core_ux - $channel - 2 * $macro_width}] \
   [expr {$core_ux - $channel - $macro_width}]]
 set column_orient {MY R0 MY R0 MY}
+# Leave a gap of 2.16 um under the upper macro of each column. Abutted, the
+# router could not reach the lower macro's top pin (rd_out[0]) without an M4
+# spacing error against the upper macro's obstruction.
+set gap 2.16
 set upper_y [expr {$core_uy - $macro_height}]
-set lower_y [expr {$core_uy - 2 * $macro_height}]
+set lower_y [expr {$core_uy - 2 * $macro_height - $gap}]
 
 # Put rings 1 and 8, which two lanes read, below the halo rings 0 and 9,
 # which one lane reads, so the busier ring is nearer the engines. In the

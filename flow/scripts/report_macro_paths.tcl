@@ -10,8 +10,12 @@ read_sdc $::env(KNN_SDC)
 if { [info exists ::env(KNN_PROPAGATED)] } {
   set_propagated_clock [all_clocks]
 }
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+if { [info exists ::env(KNN_SPEF)] } {
+  read_spef $::env(KNN_SPEF)
+} else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -99,3 +103,12 @@ foreach {name prefix} {
  start to pin %.1f um mean, %.1f um longest" $name [llength $paths] [get_property $worst slack] \
     [get_full_name [get_property $worst endpoint]] [expr {$total / [llength $paths]}] $longest]
 }
+
+# Count the hold buffers that repair added
+set hold_buffers 0
+foreach inst [$block getInsts] {
+  if { [string match hold* [$inst getName]] } {
+    incr hold_buffers
+  }
+}
+puts "Hold buffers: $hold_buffers"
