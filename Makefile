@@ -140,9 +140,9 @@ $(PART_RESULTS)/6_final.odb: $(PART_STAMPS)/final.sha
 $(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/6_final.odb
 	$(PART_FLOW) DONT_USE_CELLS='$(DONT_USE_PNR)' do-gds
 
-# Timing ECO on the routed partition: repair with each corner's extracted
-# parasitics, route what changed, then the final report and GDS again in a
-# results folder of its own
+# ECO on the routed partition: upsize the drivers of pins over a limit with
+# each corner's extracted parasitics, route what changed, then the final
+# report and GDS again in a results folder of its own
 PART_ECO = $(PART_WORK)/eco
 PART_ECO_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_WORK) \
@@ -160,6 +160,11 @@ $(PART_ECO)/results/6_1_fill.odb: $(PART_STAMPS)/eco.sha
 	@mkdir -p $(PART_ECO)/results $(PART_ECO)/logs $(PART_ECO)/reports
 	cp $(PART_RESULTS)/5_route.sdc $(PART_ECO)/results/5_route.sdc
 	$(PART_FLOW) DONT_USE_CELLS='$(DONT_USE_PNR)' KNN_ECO_RESULTS=$(PART_ECO)/results \
+	  KNN_ECO_CLOCK_QUERY=$(PART_ECO)/results/clock_drivers.txt \
+	  RUN_SCRIPT=$(SCRIPTS)/part_eco.tcl RUN_LOG_NAME_STEM=7_eco_query run > $(PART_ECO)/logs/7_eco_query.log 2>&1 \
+	  || { tail -20 $(PART_ECO)/logs/7_eco_query.log; exit 1; }
+	$(PART_FLOW) DONT_USE_CELLS='$(DONT_USE_PNR)' KNN_ECO_RESULTS=$(PART_ECO)/results \
+	  KNN_ECO_CLOCK_DRIVERS=$(PART_ECO)/results/clock_drivers.txt \
 	  RUN_SCRIPT=$(SCRIPTS)/part_eco.tcl RUN_LOG_NAME_STEM=7_eco run > $(PART_ECO)/logs/7_eco.log 2>&1 \
 	  || { tail -20 $(PART_ECO)/logs/7_eco.log; exit 1; }
 
@@ -171,21 +176,22 @@ $(PART_ECO)/results/6_final.gds: $(PART_ECO)/results/6_final.odb
 
 # Write the partition's views, one session a corner: the LEF from the routed
 # database, each Liberty view with its own corner's cells alone
-PART_VIEWS = $(PART_RESULTS)
+# The views sit beside the final database, which is the ECO's.
+PART_VIEWS = $(PART_ECO)/results
 PART_ABSTRACT = $(PART_VIEWS)/knn_part.lef $(PART_VIEWS)/knn_part_slow.lib \
   $(PART_VIEWS)/knn_part_typical.lib $(PART_VIEWS)/knn_part_fast.lib
 
 part-abstract: $(PART_ABSTRACT)
 
-$(PART_STAMPS)/abstract.sha: $(PART_RESULTS)/6_final.odb FORCE
+$(PART_STAMPS)/abstract.sha: $(PART_VIEWS)/6_final.odb FORCE
 	$(call stamp_inputs,$(PART_FLOW),SLOW_LIB_FILES FAST_LIB_FILES KNN_FLOW_SDC,\
-	  $(PART_RESULTS)/6_final.odb $(SCRIPTS)/abstract.tcl)
+	  $(PART_VIEWS)/6_final.odb $(PART_VIEWS)/6_final.spef $(SCRIPTS)/abstract.tcl)
 
 $(PART_ABSTRACT) &: $(PART_STAMPS)/abstract.sha
 	for corner in slow typical fast; do \
 	  case $$corner in slow) libs=WC_NLDM_LIB_FILES ;; typical) libs=TC_NLDM_LIB_FILES ;; fast) libs=BC_NLDM_LIB_FILES ;; esac; \
 	  $(PART_FLOW) -s print-$$libs print-ADDITIONAL_LIBS | sed 's/^[A-Z_]*: //' | tr '\n' ' ' > $(PART_VIEWS)/$$corner.libs; \
-	  KNN_DB=$(PART_RESULTS)/6_final.odb KNN_SPEF=$(PART_RESULTS)/6_final.spef \
+	  KNN_DB=$(PART_VIEWS)/6_final.odb KNN_SPEF=$(PART_VIEWS)/6_final.spef \
 	  KNN_SDC=$$($(PART_FLOW) -s print-KNN_FLOW_SDC | sed 's/^KNN_FLOW_SDC: //') \
 	  KNN_CORNER=$$corner KNN_LIBS="$$(cat $(PART_VIEWS)/$$corner.libs)" KNN_VIEWS=$(PART_VIEWS) \
 	  $(OPENROAD) -exit -no_init -threads 4 $(SCRIPTS)/abstract.tcl \
@@ -304,7 +310,7 @@ clean-flow:
 
 FORCE:
 
-all: part-gds part-abstract part-image top-gds check-floorplan
+all: part-eco part-abstract part-image top-gds check-floorplan
 include $(ROOT)/mk/top.mk
 include $(ROOT)/mk/verify.mk
 include $(ROOT)/mk/scan.mk

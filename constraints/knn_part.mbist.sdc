@@ -34,14 +34,15 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 
 # Spine inputs
+# The hold budgets come from the placed top's earliest pin arrivals at FF, less 50 ps of skew.
 set spine_inputs [get_ports {rst_n pw_valid pw_ring[*] pw_data[*] pq_valid pq_data[*] pr_ready mbist_start}]
 set_input_delay {*}$core_outside -max 600 $spine_inputs
-set_input_delay {*}$core_outside -min -10 $spine_inputs
+set_input_delay {*}$core_outside -min -15 $spine_inputs
 
 # Spine outputs
 set spine_outputs [get_ports {pw_ready pq_ready pr_valid pr_data[*] pr_last mbist_done mbist_fail[*] order_error}]
 set_output_delay {*}$core_outside -max 700 $spine_outputs
-set_output_delay {*}$core_outside -min -55 $spine_outputs
+set_output_delay {*}$core_outside -min -60 $spine_outputs
 
 # Scan ports
 set_input_delay {*}$core_outside -max 500 [get_ports scan_in[*]]

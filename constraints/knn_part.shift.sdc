@@ -39,11 +39,12 @@ set_output_delay {*}$scan_outside -max 1500 [get_ports scan_out[*]]
 set_output_delay {*}$scan_outside -min 0 [get_ports scan_out[*]]
 
 # Spine inputs, with their functional budgets
+# The hold budgets come from the placed top's earliest pin arrivals at FF, less 50 ps of skew.
 set spine_inputs [get_ports {rst_n pw_valid pw_ring[*] pw_data[*] pq_valid pq_data[*] pr_ready mbist_start}]
 set_input_delay {*}$scan_outside -max 600 $spine_inputs
-set_input_delay {*}$scan_outside -min -10 $spine_inputs
+set_input_delay {*}$scan_outside -min -15 $spine_inputs
 
 # Spine outputs, with their functional budgets
 set spine_outputs [get_ports {pw_ready pq_ready pr_valid pr_data[*] pr_last mbist_done mbist_fail[*] order_error}]
 set_output_delay {*}$scan_outside -max 700 $spine_outputs
-set_output_delay {*}$scan_outside -min -55 $spine_outputs
+set_output_delay {*}$scan_outside -min -60 $spine_outputs

@@ -115,7 +115,7 @@ and from the first clock tree of the one-engine partition.
    * - DR20
      - The partition port hold budgets (-10 ps in, -55 ps out) were estimates, not derived from the spine's wires.
      - medium
-     - Derived from the placed top: the earliest arrival at each partition pin at FF relative to the partition clock pin's mean arrival.
+     - Derived from the placed top at FF: the earliest input arrival is 37.1 ps and the latest output hold 6.8 ps after the edge, so with 50 ps of skew the budgets become -15 ps in and -60 ps out, which the partition's SDCs and flow now use.
      - Run record 011
    * - DR21
      - The top's SDCs derated ``fakeram_256x64``, which the top's own flow cannot see (STA-0354), so a constraint matched nothing.

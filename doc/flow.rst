@@ -87,7 +87,10 @@ that rows, M2 tracks and the macros' M4 pins share one grid. The die has a
 
 The ten ring SRAMs stand in five columns of two along the north edge, flush
 with it. In R0 every pin of ``fakeram_256x64`` is on its west edge, and MY
-turns them east. No macro is turned by 90 degrees.
+turns them east. No macro is turned by 90 degrees. The lower macro of each
+column stands 2.16 um below the upper one, because with the two abutted the
+router could not leave the lower macro's top pin (``rd_out[0]``) without an
+M4 spacing error against the upper macro's obstruction.
 
 .. list-table::
    :header-rows: 1

@@ -235,12 +235,12 @@ inside share.
      - Output max / min (ps)
    * - ``rst_n``, ``pw_valid``, ``pw_ring``, ``pw_data``, ``pq_valid``, ``pq_data``, ``pr_ready``, ``mbist_start``
      - ``core_clk``
-     - 600 / -10
+     - 600 / -15
      -
    * - ``pw_ready``, ``pq_ready``, ``pr_valid``, ``pr_data``, ``pr_last``, ``mbist_done``, ``mbist_fail``, ``order_error``
      - ``core_clk``
      -
-     - 700 / -55
+     - 700 / -60
    * - ``scan_in``, ``scan_out`` in ``func`` and ``mbist``
      - ``core_clk``
      - 500 / 0
@@ -377,12 +377,22 @@ An output path from a partition flop to a top flop at SS:
      - 98
      - 484
 
-The minimum delays protect hold across the boundary at FF. On an input the
-data can change as early as the top flop's clock-to-output (43 ps) less the
-skew (50 ps), so the minimum input delay is -10 ps. On an output the top
-flop needs its hold time (3 ps) plus the skew after the edge, so the
-minimum output delay is -55 ps. The partition pads its own ports to meet
-them, and the top does not have to.
+The minimum delays protect hold across the boundary at FF. The first
+estimate took the top flop's clock-to-output (43 ps) less 50 ps of skew for
+an input (-10 ps) and the top flop's hold time (3 ps) plus the skew for an
+output (-55 ps). The placed top (run record 011) replaced these with
+measured figures. At FF, with the 5% early derate and the spine's placed
+wires and buffers, the earliest arrival at any partition input pin is
+37.1 ps after the clock edge (``pq_data`` of ``u_part6``, whose queue
+register sits next to the pin), and the latest time until which an output
+must hold for a top register is 6.8 ps after the edge (``pr_data`` of
+``u_part3``, whose receive register stands in the east strip). With the
+same 50 ps of skew between a top register and the partition's registers,
+the minimum input delay is -12.9 ps and the minimum output delay -56.8 ps,
+so the budgets are -15 ps and -60 ps. The top's own tree was not built when
+these were measured, so the skew is an allowance, and flat timing across
+both levels is the check. The partition pads its own ports to meet the
+budgets, and the top does not have to.
 
 The outside margin also tells you how far a spine flop may sit from its pin.
 Solving the outside column for the wire gives the reach below.

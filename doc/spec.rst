@@ -539,7 +539,8 @@ gives a core of about 19,100 um\ :sup:`2`. At 1.5:1 that is about 169 x 113 um,
 and the outline is about 172 x 116 um. The port edge faces south, toward the
 spine.
 
-The ten macros stand in five columns of two along the north edge, 84 um deep.
+The ten macros stand in five columns of two along the north edge, 86.16 um
+deep with 2.16 um between the two macros of a column.
 Only R0, MY, MX and R180 are allowed, which keeps the pin edge vertical. The
 pins face three vertical channels:
 

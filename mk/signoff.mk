@@ -16,7 +16,7 @@ signoff:
 	  if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; echo "signoff: PASS"
 
 # Each level's whole run, logged beside its folder because a run empties it
-signoff-part: $(PART_RESULTS)/6_final.gds $(PART_ABSTRACT)
+signoff-part: $(PART_VIEWS)/6_final.gds $(PART_ABSTRACT)
 	@mkdir -p $(SIGNOFF_RUNS)
 	$(SIGNOFF) run signoff/knn_part.toml -j $(SIGNOFF_CORES) > $(SIGNOFF_RUNS)/knn_part.log 2>&1; \
 	  status=$$?; tail -3 $(SIGNOFF_RUNS)/knn_part.log; exit $$status

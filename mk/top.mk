@@ -7,7 +7,7 @@ TOP_WORK ?= $(BUILD)/knn_top
 # starting the partition's flow, set TOP_PART_VIEWS to the copy (under the
 # checkout, so that the stamps hash it) and TOP_PART_DEPS to nothing.
 TOP_PART_VIEWS ?= $(PART_VIEWS)
-TOP_PART_DEPS ?= $(PART_ABSTRACT)
+TOP_PART_DEPS ?= $(PART_ABSTRACT) $(PART_VIEWS)/6_final.gds
 TOP_PART_FILES = $(addprefix $(TOP_PART_VIEWS)/,knn_part.lef knn_part_slow.lib knn_part_fast.lib)
 TOP_CONFIG = $(ROOT)/flow/knn_top/config.mk
 TOP_RESULTS = $(TOP_WORK)/results
@@ -58,10 +58,10 @@ $(TOP_WORK)/knn_top_floorplan.png: $(TOP_RESULTS)/2_floorplan.odb $(SCRIPTS)/sav
 # whose inputs changed. The top's stamps hash each stage's own variables
 # and the files they name, not the whole configuration, so that a routing
 # setting does not send the top back to synthesis.
-TOP_PLACE_VARS = PLACE_DENSITY PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_TCL POST_DETAIL_PLACE_TCL \
+TOP_PLACE_VARS = PLACE_DENSITY PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_TCL PRE_RESIZE_TCL POST_DETAIL_PLACE_TCL \
   SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
-  KNN_EAST_STRIP KNN_CHANNEL KNN_PLL_SIZE KNN_PLL_HALO CORNERS SLOW_LIB_FILES FAST_LIB_FILES
-TOP_CTS_VARS = PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING KNN_FLOW_SDC CTS_ARGS \
+  KNN_EAST_STRIP KNN_CHANNEL KNN_PLL_SIZE KNN_PLL_HALO KNN_SCAN_CHAINS CORNERS SLOW_LIB_FILES FAST_LIB_FILES
+TOP_CTS_VARS = PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING KNN_CTS_REPAIR KNN_FLOW_SDC CTS_ARGS \
   KNN_PART_INSERTION SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN CORNERS SLOW_LIB_FILES FAST_LIB_FILES
 TOP_ROUTE_VARS = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   MIN_CLK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT SKIP_INCREMENTAL_REPAIR DETAILED_ROUTE_ARGS \
@@ -74,7 +74,7 @@ TOP_PNR = $(TOP_FLOW) DONT_USE_CELLS='$(DONT_USE_PNR)'
 
 $(TOP_STAMPS)/global_place.sha: $(TOP_RESULTS)/2_floorplan.odb FORCE
 	$(call stamp_inputs,$(TOP_PNR),$(TOP_PLACE_VARS) DONT_USE_CELLS,\
-	  $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc)
+	  $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(SCRIPTS)/scan_stitch.tcl)
 
 $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_STAMPS)/global_place.sha
 	$(TOP_PNR) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -121,14 +121,18 @@ $(TOP_STAMPS)/gds.sha: $(TOP_RESULTS)/6_final.odb FORCE
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/gds.sha
 	$(TOP_PNR) do-gds
 
-# Pictures of the top at each stage
-TOP_IMAGE = KNN_RESOLUTION=0.6 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 2
+# Pictures of the top at each stage, and the congestion of a fresh global
+# route of the database after the clock tree, with the flow's layer settings
+TOP_IMAGE = KNN_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 2 \
+  $(SCRIPTS)/top_image.tcl
 .PHONY: top-images
 top-images: $(TOP_WORK)/knn_top_floorplan.png
-	KNN_DB=$(TOP_RESULTS)/3_place.odb KNN_IMAGE=$(TOP_WORK)/knn_top_placed.png $(TOP_IMAGE) $(SCRIPTS)/save_image.tcl
-	KNN_DB=$(TOP_RESULTS)/6_final.odb KNN_IMAGE=$(TOP_WORK)/knn_top_routed.png $(TOP_IMAGE) $(SCRIPTS)/save_image.tcl
-	KNN_DB=$(TOP_RESULTS)/5_1_grt.odb KNN_IMAGE=$(TOP_WORK)/knn_top_congestion.png \
-	  KNN_GUIDES=$(TOP_RESULTS)/route.guide $(TOP_IMAGE) $(SCRIPTS)/top_congestion.tcl
+	KNN_VIEW=placed KNN_DB=$(TOP_RESULTS)/3_place.odb KNN_IMAGE=$(TOP_WORK)/knn_top_placed.png $(TOP_IMAGE)
+	KNN_VIEW=routed KNN_DB=$(TOP_RESULTS)/6_final.odb KNN_IMAGE=$(TOP_WORK)/knn_top_routed.png $(TOP_IMAGE)
+	KNN_VIEW=congestion KNN_DB=$(TOP_RESULTS)/4_cts.odb KNN_IMAGE=$(TOP_WORK)/knn_top_congestion.png \
+	  KNN_MIN_LAYER=$$($(TOP_FLOW) -s print-MIN_ROUTING_LAYER | sed 's/^[A-Z_]*: //') \
+	  KNN_MAX_LAYER=$$($(TOP_FLOW) -s print-MAX_ROUTING_LAYER | sed 's/^[A-Z_]*: //') \
+	  KNN_ADJUSTMENT=0.25 $(TOP_IMAGE)
 
 # Check the top floorplan
 TOP_CHECK = KNN_TOP_LAYER=M7 \

@@ -4,8 +4,8 @@ design = "designs/knn_part.json"
 
 [files]
 synth = "build/flow/knn_part/results/1_2_yosys.v"
-odb = "build/flow/knn_part/results/6_final.odb"
-gds = "build/flow/knn_part/results/6_final.gds"
+odb = "build/flow/knn_part/eco/results/6_final.odb"
+gds = "build/flow/knn_part/eco/results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -59,7 +59,7 @@ load_ff = 10.0
 
 [[timing.port]]
 name = "*"
-input_ns = [-0.01, 0.6]
-output_ns = [-0.055, 0.7]
+input_ns = [-0.015, 0.6]
+output_ns = [-0.06, 0.7]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0

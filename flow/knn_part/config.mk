@@ -71,6 +71,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export KNN_FLOW_SDC = $(PROJECT_ROOT)/constraints/knn_part.flow.sdc
 export KNN_READ_EARLY_LEVELS = 0
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# Cluster every net's sinks in groups of at most 20 within 50 um, the values
+# that the builder chose for the ungated tree. Left to itself it clustered
+# the gated nets by the buffers' maximum load, and 35-sink leaves under the
+# ring controller's clock gates came out at 67 ps of slew at TT, over the
+# kit's 60 ps for a clock pin.
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 50
 
 # Routing
 export MIN_CLK_ROUTING_LAYER = M4
+

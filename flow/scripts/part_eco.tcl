@@ -1,44 +1,164 @@
-# Partition timing ECO on the routed database
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+# Partition ECO on the routed database
 set eco $::env(KNN_ECO_RESULTS)
+set reports $::env(REPORTS_DIR)
 
-# Time the routed database with the tree built and each corner's extracted
-# parasitics, as sign-off does
+# Load the routed database with the extracted parasitics, at the typical
+# corner alone for the clock slew query, else at all three corners. One
+# session cannot give a clock pin's slew at one corner with the others loaded.
+set query [info exists ::env(KNN_ECO_CLOCK_QUERY)]
+set corners [expr {$query ? {typical TC_NLDM_LIB_FILES} : \
+  {slow WC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES}}]
+define_corners {*}[dict keys $corners]
+dict for {corner libraries} $corners {
+  foreach library [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
+    read_liberty -corner $corner $library
+  }
+}
+read_db $::env(RESULTS_DIR)/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(KNN_FLOW_SDC)
 set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
+foreach corner [dict keys $corners] {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
-puts "ECO: timing of the routed database"
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
 
-# Repair on the routed database, then route only what changed
-set_dont_use $::env(DONT_USE_CELLS)
+# List the drivers of register clock pins over 60 ps at the typical corner,
+# the kit's limit for a clock pin's slew, and stop. The SRAMs' clock pins
+# are not held to it.
+if { $query } {
+  set channel [open $::env(KNN_ECO_CLOCK_QUERY) w]
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    if { [[[sta::sta_to_db_pin $pin] getInst] isBlock] } {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if { $slew > 60.0 } {
+      set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+      puts $channel "[[$driver getInst] getName] [get_full_name $pin] [format %.2f $slew]"
+      incr count
+    }
+  }
+  close $channel
+  puts "ECO: $count clock pins over 60 ps at the typical corner"
+  exit
+}
+source $::env(FASTROUTE_TCL)
+
+# Find the pins over their slew or capacitance limit at the slow and fast
+# corners
+proc knn_violators { report scenes } {
+  report_check_types -scenes $scenes -max_slew -max_capacitance -violators > $report
+  set pins {}
+  set channel [open $report]
+  foreach line [split [read $channel] "\n"] {
+    if { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name] } {
+      lappend pins $name
+    }
+  }
+  close $channel
+  return [lsort -unique $pins]
+}
+
+set data_pins [knn_violators $reports/7_eco_limits.rpt {slow fast}]
+puts "ECO: [llength $data_pins] pins over a limit at SS or FF"
+
+# Upsize the driver of each such pin, and of each clock pin that the query
+# listed, by one step of the same family and
+# threshold voltage. The resizer's own repair sees none of these pins,
+# because it estimates the nets from placement, so the drivers are taken
+# from the extracted timing.
+set block [ord::get_db_block]
+set drivers [dict create]
+foreach name $data_pins {
+  set driver [[[sta::sta_to_db_pin [get_pins $name]] getNet] getFirstOutput]
+  dict set drivers [[$driver getInst] getName] [$driver getInst]
+}
+set channel [open $::env(KNN_ECO_CLOCK_DRIVERS)]
+foreach line [split [read $channel] "\n"] {
+  set fields [split [string trim $line] " "]
+  if { [llength $fields] == 3 } {
+    dict set drivers [lindex $fields 0] [$block findInst [lindex $fields 0]]
+  }
+}
+close $channel
+
+proc knn_larger_master { master } {
+  if { ![regexp {^([A-Za-z0-9]+?)x([0-9]+)([a-z]*)(_ASAP7_75t_[A-Z]+)$} [$master getName] -> base size suffix vt] } {
+    return NULL
+  }
+  set best NULL
+  set best_size 0
+  foreach library [[ord::get_db] getLibs] {
+    foreach candidate [$library getMasters] {
+      if { [regexp "^${base}x(\[0-9\]+)(\[a-z\]*)${vt}\$" [$candidate getName] -> other] \
+           && $other > $size && ($best == "NULL" || $other < $best_size) } {
+        set best $candidate
+        set best_size $other
+      }
+    }
+  }
+  return $best
+}
+
+proc knn_net_pins { net } {
+  set pins {}
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    lappend pins [list [$inst getName] [[$inst getMaster] getName] [[$pin getMTerm] getName] \
+      {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return [lsort $pins]
+}
+
+# Remember every net's pins, so the nets that the edits touch can be found
+set before [dict create]
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    dict set before [$net getName] [knn_net_pins $net]
+  }
+}
+
 remove_fillers
 global_route -start_incremental
-repair_timing_helper
+set upsized 0
+dict for {name inst} $drivers {
+  set larger [knn_larger_master [$inst getMaster]]
+  if { $larger == "NULL" } {
+    utl::warn FLW 161 "No larger cell for $name ([[$inst getMaster] getName])."
+    continue
+  }
+  puts "ECO: $name [[$inst getMaster] getName] to [$larger getName]"
+  $inst swapMaster $larger
+  incr upsized
+}
+puts "ECO: [dict size $drivers] drivers, $upsized upsized"
 detailed_placement
-global_route -end_incremental
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-puts "ECO: timing after repair, global route estimates on the changed nets"
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
+check_placement -verbose
 
-# Route the changed nets and fill the rows again
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
+# Drop the wires of every net whose pins changed or moved, so the router
+# routes it afresh, then route the changed nets and fill the rows again
+set changed 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set name [$net getName]
+  if { [dict exists $before $name] && [dict get $before $name] == [knn_net_pins $net] } {
+    continue
+  }
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr changed
+}
+puts "ECO: $changed nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
-check_placement -verbose
 
 # Hand the database to the final report and GDS stages
 write_db $eco/6_1_fill.odb
-write_sdc -no_timestamp $eco/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_final.sdc $eco/6_1_fill.sdc
 puts "ECO: wrote $eco/6_1_fill.odb"
