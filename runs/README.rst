@@ -72,3 +72,57 @@ only; it is repaired after the tree.
      - not run
      - not run
      - 15,147 design, 53%
+   * - `006 <006_one_engine.rst>`_ a
+     - knn_part, one engine
+     - detailed placement
+     - +2.02 (search step +9.72)
+     - 0
+     - -11.70
+     - 
+     - 
+     - 11,890 design, 52%
+   * - `006 <006_one_engine.rst>`_ b
+     - knn_part
+     - clock tree, before the reset register
+     - -96.9 (110 of 111 paths from rst_n)
+     - -3,921
+     - +9.93
+     - 
+     - 
+     - 
+   * - `007 <007_mutants_one_engine.rst>`_
+     - knn_top RTL
+     - mutants: 28/30 and 18/20, then 29/30 and 18/20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `008 <008_scan_chains.rst>`_
+     - knn_part, knn_top
+     - scan chains stitched and shifted
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `009 <009_part_routed.rst>`_ a
+     - knn_part
+     - routed, sign-off without the function checks
+     - -16.87 (15 endpoints)
+     - -130.3
+     - +0.43
+     - 0
+     - 5 router markers (M4 spacing)
+     - 12,213 design, 54%
+   * - `009 <009_part_routed.rst>`_ b
+     - knn_part
+     - routed, whole sign-off (FAIL: clock slew, data slew, record)
+     - +12.98 (search step)
+     - 0
+     - +1.20 at FF
+     - 0
+     - 0
+     - 22,711 core, 53.8%

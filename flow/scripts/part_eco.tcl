@@ -154,7 +154,30 @@ foreach net [$block getNets] {
 }
 puts "ECO: $changed nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
+# The router can stop on a pin without an access point on a net that the
+# ECO did not touch (DRT-1231). Drop that net's wires too and route again.
+for { set attempt 0 } { 1 } { incr attempt } {
+  set route_log $reports/7_eco_route_$attempt.log
+  log_begin $route_log
+  set failed [catch { detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1 } message]
+  log_end
+  if { !$failed } {
+    break
+  }
+  set channel [open $route_log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
+  close $channel
+  if { $attempt >= 3 || [llength $pins] == 0 } {
+    error $message
+  }
+  foreach {match name} $pins {
+    set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO: routing [$net getName] again for $name"
+  }
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 

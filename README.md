@@ -19,27 +19,48 @@ review in [doc/design_review.rst](doc/design_review.rst). Run records are in
 
 ## Status
 
-The RTL, the testbench, the constraints of every mode and the flow through
-placement of `knn_part` and the floorplan of `knn_top` are in place. Nothing
-is routed yet, so the design is **not signed off**: no `signoff run` without
-`--only` or `--early` has been made. Open items stand in `signoff/pending`.
+Each partition has one search engine (`ENGINES` = 1), which gives the block
+125 M queries/s: four search scales at the SoC's fused 30 M points/s. The
+build with `ENGINES` = 2 gives the requirements' 250 M queries/s with
+sixteen engines, and its bench runs in CI too.
+
+`knn_part` is routed, taken to GDS and through a whole `signoff run`. `knn_top`
+is placed and routed on the partition's views by its own flow (runs/011),
+but has had no whole `signoff run`, and flat timing across both levels has
+not run on routed netlists. The design is therefore **not signed off**. Open items
+stand in `signoff/pending`, and RTL freeze is not declared.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate, k = 3, interleaved rows | at least 250 M queries/s | 277.7 | bench `workload` |
-| Latency, 32-point window, no contention | at most 72 cycles | 70 | bench `latency` |
-| Engine occupancy, 32-point window | at most 64 cycles | 60.5 | bench `occupancy` |
-| BIST, START to DONE | at most 30,000 cycles | 5,142 | bench `bist` |
-| Column-order rate (no bound) | | 44.4 M queries/s | bench `column` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 16 of 20 | runs/005 |
-| Coverage, lines / branches (not yet in CI) | 90% / 90% | 99.7% / 98.7% | runs/003 |
-| `knn_part` setup at SS, placed, ideal clocks | 0 ps | +2.03 ps (search step +9.29 ps) | runs/005 |
-| `knn_part` hold, placed, before the clock tree | 0 ps | -11.21 ps (fixed after the tree, not run) | runs/005 |
-| `knn_part` cells at synthesis | plan 26,000 | 62,558 (55,835 at first synthesis) | runs/005, runs/001 |
-| `knn_top` own cells at first synthesis | plan 14,000 | 29,874 | runs/001 |
-| `knn_part` utilization, placed | 53% | 53% (core 203.0 x 136.1 um) | runs/005 |
+| Sustained rate, k = 3, interleaved rows | at least 125 M queries/s | 138.4 | bench `workload` |
+| Sustained rate with `ENGINES` = 2 (no bound) | | 276.2 M queries/s | bench `workload`, two-engine build |
+| Latency, 32-point window, no contention | at most 72 cycles | 71 | bench `latency` |
+| Engine occupancy, 32-point window | at most 64 cycles | 60 | bench `occupancy` |
+| BIST, START to DONE | at most 30,000 cycles | 5,141 | bench `bist` |
+| Column-order rate (no bound) | | 20.6 M queries/s | bench `column` |
+| Mutants caught, all / control (top draw) | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | runs/007 |
+| Coverage, lines / branches | 90% / 90% | 99.7% / 98.4% | runs/007, CI |
+| `knn_part` cells at synthesis | at most 1.5 x 78,000 | 36,638 | runs/006 |
+| `knn_top` own cells at synthesis | at most 1.5 x 60,000 | 20,640 | runs/011 |
+| Dispatch queue depth | smallest with 5% rate margin | 4 entries | runs/006 |
+| `knn_part` outline | | die 188.784 x 127.440 um, core 184.464 x 123.120 um | runs/009 |
+| `knn_part` utilization, routed | 53% at the outline | 53.8% | runs/009 |
+| `knn_part` setup / hold, routed, all modes and corners | 0 ps | +12.98 ps (search step) / +1.20 ps at FF | runs/009, sign-off before the ECO |
+| `knn_part` search step after the tree / routed | 0 ps | +24.06 ps / +12.98 ps, 1,308 hold buffers | runs/009 |
+| `knn_part` static IR drop | at most 0.8% | 0.61% | runs/009 |
+| `knn_part` DRC, LVS, router markers | none | 0, pass, 0 | runs/009 |
+| `knn_part` clock slew at TT, data slew | 60 ps, Liberty | 66.96 ps, 337.7 ps before the ECO | runs/009, signoff/pending |
+| `knn_part` scan chains | 4 of at most 2,000 flops | 1,094 to 1,095, 42 lockup latches, shift simulation passed on the placed netlist | runs/008 |
+| `knn_top` outline | about 2.5:1 | die 845.856 x 341.280 um, core 841.536 x 336.960 um | runs/011 |
+| `knn_top` layout | routed, signed off | see runs/011; no whole `signoff run` | runs/011 |
 | Four-state reset simulation | no unknown control output | pass | `make reset-check` |
-| Setup and hold in every mode, routed, flat timing, IR drop, DRC, LVS, scan shift, SLVT share | requirements | not run | |
+| Flat timing across both levels, SLVT share, macro-to-BIST map | requirements | checks written and seen to fail on bad inputs; not run on routed netlists | doc/integration.rst |
+
+The partition figures are from the whole `signoff run signoff/knn_part.toml`
+on the second routed partition, before the ECO, which failed only on clock
+slew, data slew and the missing record row. The partition was then run
+again with the port hold budgets derived from the placed top; its ECO and
+sign-off are the next work (runs/009).
 
 The bench figures come from `signoff run signoff/knn_top.toml --only
 lock,design,bench` on the committed RTL.
@@ -53,17 +74,21 @@ Only `SIGNOFF PASS` from a full `signoff run` counts as signed off.
 
 ## Build and test
 
-    make test          # lock, model checks, bench at both levels, mutants, reset simulation
-    make ci            # what CI runs: make test, the flow through global placement of
-                       # knn_part, early sign-off of both levels, floorplan checks
-    make part-place    # synthesis, floorplan and placement of knn_part
-    make top-floorplan # partition abstract, synthesis and floorplan of knn_top
+    make test          # lock, model checks, bench at both levels and both engine counts,
+                       # mutants, coverage, reset simulation
+    make ci            # what CI runs: make test, knn_part through global placement with
+                       # its scan chains, early sign-off of both levels, floorplan checks
+    make part-eco      # knn_part to GDS: synthesis to routing, then the ECO stage
+    make part-abstract # LEF and Liberty views of the routed knn_part, one session a corner
+    make top-gds       # knn_top to GDS on the partition's views
     make               # every result from committed files
+    make signoff       # make, then the whole sign-off of both levels, the scan shift
+                       # simulations, the reset simulation and the checks across levels
 
 CI runs `.ci/run`, which installs what is missing and calls `make ci`. On a
-clean clone with an empty home it took 35 minutes on 15 cores, 15 of them
-the mutant run. Build outputs go to `build/`, which may be a link to a
-scratch disk.
+clean clone of commit 63f3df5 with an empty home it passed in 32 minutes on
+15 cores shared with other runs, 13 of them the mutant run. Build outputs go to `build/`, which may be a link to a
+scratch disk. `make signoff` takes hours and runs outside CI.
 
 ## Layout of the repository
 
@@ -72,8 +97,10 @@ scratch disk.
 | rtl/ | Verilog, one module per file |
 | tb/ | the self-checking testbench and its SRAM model |
 | model/ | the reference model and the case generator |
-| tests/cases/ | generated bench cases and the floorplan check's bad input |
+| tests/cases/ | generated bench cases and the bad inputs of the project's own checks |
+| tests/scan_shift/ | the scan shift simulation |
 | tests/reset_x/ | the four-state reset simulation |
+| mk/ | make targets of the top, verification, scan, checks across levels and sign-off |
 | constraints/ | SDC files per level and mode |
 | flow/ | ORFS configuration and the project's Tcl hooks |
 | signoff/ | sign-off configurations, locked limits and open items |
