@@ -78,6 +78,15 @@ set_output_delay {*}$core_outside -min 0 [get_ports scan_out[*]]
 # Left free so that shift paths get hold repair. Both are static during a shift or a functional run.
 set_input_delay {*}$core_outside -max 0 [get_ports {scan_mode scan_en}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_mode scan_en}]
+# Both are held constant in every mode, so no path starts at them. They stay free only so that the logic
+# they select stays timed, and without this their fanout trees and the reset synchronizer's scan bypass
+# would be timed as data from the mean clock arrival.
+set_false_path -from [get_ports {scan_mode scan_en}]
+# The reset synchronizer's scan bypass is the only path from core_rst_n to the gates of pt_ready,
+# qry_ready and res_valid. scan_mode closes it in func and mbist, and in shift it runs on the 5000 ps
+# scan_clk budgets of the shift mode file, so only its setup against the functional output budgets is
+# dropped here.
+set_false_path -setup -from [get_ports core_rst_n] -to [get_ports {pt_ready qry_ready res_valid}]
 
 # Crossings from core_clk to hclk
 # Each path ends at a two-flop synchronizer (acknowledge, core reset, the Gray-coded order count) or

@@ -117,10 +117,24 @@ macro pins), and routed 43 nets again.
 What failed or went unchecked
 -----------------------------
 
-* The sign-off figures above are from the second run before the ECO. The
-  partition was then run again from synthesis with the port hold budgets
-  derived from the placed top (run record 011), and its sign-off is
-  recorded in the run table.
+* The sign-off figures above are from the second run before the ECO. A
+  check of the ECO's result in OpenSTA (ORFS parasitics, one corner a
+  session) found no pin over a data limit, but hold at FF fell to -10.6 ps
+  and setup at SS to +9.31 ps, because the upsized leaves move their flops'
+  clock edges. That database was not signed off.
+* The third run, from synthesis with the port hold budgets derived from
+  the placed top (run record 011) and the tree clustered at 20 sinks within
+  50 um, routed with no violation (ORFS final report +24.64 ps setup,
+  -2.51 ps hold from one SPEF with both corners loaded) and 1,757 hold
+  buffers after the tree. Its ECO upsized one data driver and two clock
+  leaves (6 clock pins over 60 ps at TT, worst 64.64 ps), and detailed
+  routing then stopped twice on DRT-1231, pins without an access point
+  (``distance_q[7]/SE`` and ``slot2_q[0]/SI`` of two lanes) on nets the ECO
+  had not touched. The ECO now retries after dropping those nets' wires,
+  but the router's error lines do not reach the log that the retry reads, so
+  the retry has not worked yet. The third run has no ECO'd database, views
+  or sign-off. This is the next work, together with hold repair after the
+  clock leaves are upsized.
 * The first ECO attempts read the ORFS SPEF with repair_design and found
   no violation; they were stopped.
 * Power and IR drop rest on the SRAM's typical view and 3 mW a macro.

@@ -6,7 +6,7 @@ export DESIGN_NICKNAME = knn_top
 
 PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))../..)
 KNN_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
-KNN_PART_VIEWS ?= $(PROJECT_ROOT)/build/flow/knn_part/views
+KNN_PART_VIEWS ?= $(PROJECT_ROOT)/build/flow/knn_part/results
 
 # Sources. The partition is a hardened black box, known only by the Liberty
 # view that synthesis reads, so its RTL stays out.
@@ -16,7 +16,7 @@ export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/,$(KNN_TOP_RTL))
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/knn_top.flow.sdc
 
 # Libraries and corners, with the partition's views written from its
-# placed database
+# routed database
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export ADDITIONAL_LEFS = $(KNN_PART_VIEWS)/knn_part.lef
@@ -51,6 +51,12 @@ export PDN_TCL = $(KNN_SCRIPTS)/top_pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Reports
+# The flow's metric reports are skipped in every stage, because scan_mode
+# selects the clocks ahead of the reference pins of the port budgets,
+# where report_checks -from ran nine minutes at global routing without end.
+export SKIP_REPORT_METRICS = 1
+
 # Placement
 # The top's cells fill a few percent of the area outside the partitions,
 # so the target density only sets how tightly each unit packs.
@@ -60,27 +66,34 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(KNN_SCRIPTS)/top_place.tcl
 export KNN_EAST_STRIP = u_collect u_regs u_mbist_ctrl u_order_count u_bus_clock_mux
 export POST_GLOBAL_PLACE_TCL = $(KNN_SCRIPTS)/top_place_post.tcl
+export KNN_SCAN_CHAINS = 8
+export PRE_RESIZE_TCL = $(KNN_SCRIPTS)/top_place_roots.tcl
 export POST_DETAIL_PLACE_TCL = $(KNN_SCRIPTS)/place_repair.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 
 # Clock tree
-# The placed partition's views have no tree inside: their arcs count from
-# an ideal clock, so their clock pins are balanced as plain sinks
-# (KNN_PART_INSERTION = none). Views of the routed partition carry its
-# insertion delay, against which the tree builder balances by default.
+# KNN_PART_INSERTION says how the partitions' clock pins meet their
+# insertion delay. With liberty the tree builder balances them against the
+# views' figure; on this design it stopped with a segmentation fault, or,
+# with scan_clk left out of the tree stage, left 1 ns of skew. With none
+# they are plain sinks, which is right for a placed partition's views,
+# whose arcs count from an ideal clock, and leaves a routed partition's
+# registers its insertion delay behind the top's.
 export KNN_PART_INSERTION ?= none
 export PRE_CTS_TCL = $(KNN_SCRIPTS)/top_cts_prepare.tcl
 export POST_CTS_TCL = $(KNN_SCRIPTS)/top_cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export KNN_CTS_REPAIR ?= 1
 export KNN_FLOW_SDC = $(SDC_FILE)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-  -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L \
-  $(if $(filter none,$(KNN_PART_INSERTION)),-no_insertion_delay)
+  -buf_list "BUFx12_ASAP7_75t_L BUFx24_ASAP7_75t_L" -root_buf BUFx24_ASAP7_75t_L \
+  $(if $(filter liberty,$(KNN_PART_INSERTION)),,-no_insertion_delay)
 
 # Final report
 # The drop analysis counts each partition at its planned 45 mW and feeds
 # each rail from 16 um bumps, each rail's bumps 50 um apart on M9.
+export PRE_FINAL_REPORT_TCL = $(KNN_SCRIPTS)/top_final_layers.tcl
 export POST_FINAL_REPORT_TCL = $(KNN_SCRIPTS)/top_final.tcl
 export KNN_SUPPLY = 0.70
 export KNN_PART_POWER = 0.045
@@ -88,9 +101,9 @@ export KNN_BUMP_PITCH = 25
 export KNN_BUMP_SIZE = 16
 
 # GDS
-# With the placed partition's views there is no partition GDS, so the top
-# is streamed with the partition as its abstract alone. Set KNN_PART_GDS to
-# the routed partition's GDS to merge it.
-export KNN_PART_GDS ?=
+# The routed partition's GDS is merged. Without one (KNN_PART_GDS empty,
+# as with a placed partition's views) the top is streamed with the
+# partition as its abstract alone.
+export KNN_PART_GDS ?= $(KNN_PART_VIEWS)/6_final.gds
 export ADDITIONAL_GDS = $(KNN_PART_GDS)
 export GDS_ALLOW_EMPTY = $(if $(KNN_PART_GDS),,knn_part)

@@ -11,11 +11,12 @@ proc clock_tree_path { lib_file } {
   close $channel
   set delays {}
   foreach bound {min max} {
-    if { ![regexp "timing_type : ${bound}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\{\\s*values\\(\"(\[-0-9.\]+)\"\\);\\s*\\}\\s*cell_fall\\(scalar\\) \\{\\s*values\\(\"(\[-0-9.\]+)\"\\);" \
-      $text -> rise fall] } {
+    set start [string first "timing_type : ${bound}_clock_tree_path" $text]
+    if { $start < 0 } {
       utl::error FLW 151 "No ${bound}_clock_tree_path on the clock pin in $lib_file."
     }
-    lappend delays $rise $fall
+    set values [regexp -all -inline -start $start {values\("([-0-9.]+)"\)} $text]
+    lappend delays [lindex $values 1] [lindex $values 3]
   }
   return $delays
 }
@@ -27,11 +28,9 @@ foreach corner {slow fast} {
  max $max_rise / $max_fall ps (rise / fall)"
 }
 
-# The tree builder balances each partition pin against the top's registers
-# with the view's max insertion delay, the mean of rise and fall, unless
-# the configuration sets the partition's insertion to none
-if { $::env(KNN_PART_INSERTION) == "none" } {
-  puts "Partition pins are balanced as plain sinks, with no insertion delay"
-} else {
-  puts "Partition pins are balanced against the views' insertion delay"
+# Say how the partition pins meet their insertion delay
+switch $::env(KNN_PART_INSERTION) {
+  liberty { puts "Partition pins are balanced against the views' insertion delay" }
+  none { puts "Partition pins are balanced as plain sinks" }
+  default { utl::error FLW 152 "KNN_PART_INSERTION is $::env(KNN_PART_INSERTION), not liberty or none." }
 }

@@ -14,11 +14,14 @@ report_clock_latency -include_internal_latency
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair setup and hold with both corners loaded, then legalize
-repair_timing_helper
+# Repair setup and hold with both corners loaded, then legalize. A trial
+# route of the layout alone sets KNN_CTS_REPAIR to 0.
+if { $::env(KNN_CTS_REPAIR) } {
+  repair_timing_helper
+}
 detailed_placement
 optimize_mirroring
-utl::info FLW 152 "Placement violations [check_placement -verbose]."
+utl::info FLW 154 "Placement violations [check_placement -verbose]."
 global_connect
 estimate_parasitics -placement
 

@@ -23,11 +23,6 @@ report_checks -path_delay min -scenes fast -group_path_count 5 \
   > $reports/6_final_hold.rpt
 report_clock_latency -include_internal_latency > $reports/6_final_clock_latency.rpt
 
-# Give M8 and M9 the extraction rules' resistance, which the platform
-# leaves at zero and without which the drop analysis stops (PSM-0021)
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-
 # Count each partition at its planned power, since its timing view has none
 set part_power $::env(KNN_PART_POWER)
 foreach inst [[ord::get_db_block] getInsts] {

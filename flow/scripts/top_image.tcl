@@ -4,9 +4,6 @@
 read_db $::env(KNN_DB)
 set view $::env(KNN_VIEW)
 if { $view == "congestion" } {
-  foreach lib $::env(KNN_LIBS) {
-    read_liberty $lib
-  }
   set_global_routing_layer_adjustment $::env(KNN_MIN_LAYER)-$::env(KNN_MAX_LAYER) $::env(KNN_ADJUSTMENT)
   set_routing_layers -signal $::env(KNN_MIN_LAYER)-$::env(KNN_MAX_LAYER)
   global_route -congestion_iterations 30

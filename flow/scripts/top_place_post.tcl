@@ -2,9 +2,9 @@
 
 # Connect the buffers that timing-driven placement added
 global_connect
+set block [ord::get_db_block]
 
 # Count the east strip's units inside and outside the strip
-set block [ord::get_db_block]
 foreach group [$block getGroups] {
   set region [$group getRegion]
   set inside 0
@@ -30,3 +30,7 @@ foreach group [$block getGroups] {
   odb::dbGroup_destroy $group
   odb::dbRegion_destroy $region
 }
+
+# Stitch the top's own scan chains by placement
+source [file join [file dirname [info script]] scan_stitch.tcl]
+global_connect
