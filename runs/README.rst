@@ -126,3 +126,12 @@ only; it is repaired after the tree.
      - 0
      - 0
      - 22,711 core, 53.8%
+   * - `011 <011_top_layout.rst>`_
+     - knn_top
+     - detailed route on the routed partition's views, without timing repair; final report stopped
+     - -584 after the tree, before repair
+     - -26,600
+     - -299
+     - 0
+     - 0 router markers
+     - core 841.536 x 336.960 um

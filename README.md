@@ -26,7 +26,8 @@ sixteen engines, and its bench runs in CI too.
 
 `knn_part` is routed, taken to GDS and through a whole `signoff run`. `knn_top`
 is placed and routed on the partition's views by its own flow (runs/011),
-but has had no whole `signoff run`, and flat timing across both levels has
+but its clock tree does not yet balance the partitions, it has no GDS and
+no whole `signoff run`, and flat timing across both levels has
 not run on routed netlists. The design is therefore **not signed off**. Open items
 stand in `signoff/pending`, and RTL freeze is not declared.
 
@@ -52,7 +53,8 @@ stand in `signoff/pending`, and RTL freeze is not declared.
 | `knn_part` clock slew at TT, data slew | 60 ps, Liberty | 66.96 ps, 337.7 ps before the ECO | runs/009, signoff/pending |
 | `knn_part` scan chains | 4 of at most 2,000 flops | 1,094 to 1,095, 42 lockup latches, shift simulation passed on the placed netlist | runs/008 |
 | `knn_top` outline | about 2.5:1 | die 845.856 x 341.280 um, core 841.536 x 336.960 um | runs/011 |
-| `knn_top` layout | routed, signed off | see runs/011; no whole `signoff run` | runs/011 |
+| `knn_top` layout | routed, signed off | routed with 0 violations on M2 to M7; clock tree not balanced against the partitions (setup -584 ps, hold -299 ps before repair); no GDS, no whole `signoff run` | runs/011 |
+| `knn_top` static IR drop | at most 2.2% | 2.5% VDD, 2.6% VSS, placed top, partitions lumped at one point each | runs/011 |
 | Four-state reset simulation | no unknown control output | pass | `make reset-check` |
 | Flat timing across both levels, SLVT share, macro-to-BIST map | requirements | checks written and seen to fail on bad inputs; not run on routed netlists | doc/integration.rst |
 
