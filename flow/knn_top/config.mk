@@ -108,7 +108,16 @@ export POST_CTS_TCL = $(KNN_SCRIPTS)/top_cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export KNN_CTS_REPAIR ?= 1
 export KNN_FLOW_SDC = $(SDC_FILE)
+# KNN_PORT_WINDOW: after the leaves are balanced, the early registers on the
+# top's port paths are clocked up to this far below the latest one at SS
+# (top_port_balance.tcl), against sign-off's 50 ps from their mean.
+export KNN_PORT_WINDOW = 45
+# Leaves of at most 16 sinks within 40 um, as in the partition: the
+# builder's default clusters left 9 clock pins over 60 ps at TT in run 013
+# (94.7 ps on a dispatch write pointer), and CTS_ARGS replaces the
+# CTS_CLUSTER_* settings, so they are flags here.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size 16 -sink_clustering_max_diameter 40 \
   -buf_list "BUFx12_ASAP7_75t_L BUFx24_ASAP7_75t_L" -root_buf BUFx24_ASAP7_75t_L \
   $(if $(filter none,$(KNN_PART_INSERTION)),-no_insertion_delay)
 
@@ -117,6 +126,14 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # routing put the spine on M2 to M4 and left M6 and M7 at 1.5% and 0.01%,
 # and setup on the global routes read -431.38 ps; with it, -43.91 ps.
 export ENABLE_RESISTANCE_AWARE = 1
+# No buffer removal in timing repair. In run 013 the repair after global
+# routing removed 119 buffers, among them the repeaters that placement had
+# put on the partitions' result nets: pr_data[207] left u_part4 through
+# place12880 and others at 3_5, and at 5_1 it ran 664 um on M6 from one
+# BUFx5 to the collector, 1.557 ns of slew at sign-off (102 pins over
+# 320 ps) and the 78 setup misses of the routed top, which the global
+# routes' estimate had not shown.
+export SKIP_BUFFER_REMOVAL = 1
 
 # Final report
 # The drop analysis counts each partition at the 64.4 mW that the

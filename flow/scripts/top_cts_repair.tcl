@@ -385,6 +385,8 @@ proc knn_balance_bus_scan_clock { } {
 if { $::env(KNN_BALANCE_REGISTERS) } {
   knn_balance_registers
   knn_balance_bus_scan_clock
+  source [file join [file dirname [info script]] top_port_balance.tcl]
+  knn_balance_port_registers
 }
 
 if { $::env(KNN_PART_INSERTION) == "chain" } {
