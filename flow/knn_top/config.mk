@@ -134,6 +134,11 @@ export ENABLE_RESISTANCE_AWARE = 1
 # 320 ps) and the 78 setup misses of the routed top, which the global
 # routes' estimate had not shown.
 export SKIP_BUFFER_REMOVAL = 1
+# No gate cloning in timing repair: at placement it cloned two gates of the
+# core clock mux and split the clock root into three nets (run 013), and
+# dont_touch on the mux's cells stops repair_design (RSZ-3006 on the
+# scan_mode net into the mux).
+export SKIP_GATE_CLONING = 1
 
 # Final report
 # The drop analysis counts each partition at the 64.4 mW that the

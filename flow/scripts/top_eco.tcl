@@ -30,9 +30,7 @@ read_db $start
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
+source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -41,7 +39,6 @@ proc knn_report_slack { label } {
     [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}] \
     [expr {1e12 * [sta::total_negative_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd min]}]]
 }
-knn_report_slack "$step before"
 
 # Remember every net's pins, so that the nets the edits touch can be found
 proc knn_net_pins { net } {
@@ -73,6 +70,22 @@ if { $step == "flow" } {
   source $pin_file
 }
 
+# Repair slew and capacitance on placement estimates, before the SPEF is
+# read: with the SPEF loaded repair_design inserted no buffer (run 013: 55
+# nets over the slew limit, 0 buffers), and without the platform's wire RC
+# it fell back to wire load models and inserted none either (first run of
+# this stage on run 013's top). The SPEF is then read for hold.
+if { $step == "flow" } {
+  remove_fillers
+  estimate_parasitics -placement
+  repair_design
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+
+knn_report_slack "$step after the slew repair, with the SPEF"
+
 # Mark the nets that the first session changed, by connecting one of their
 # pins again, so that the incremental router routes them too
 global_route -start_incremental
@@ -93,19 +106,8 @@ if { $step == "shift" } {
   puts "ECO: $marked nets changed by the first session"
 }
 
-# Repair slew and capacitance, then hold with the setup margin kept. In
-# shift mode only hold is repaired: its setup checks are at 200 MHz.
-# repair_design inserted no buffer with the SPEF loaded (run 013: 55 nets
-# over the slew limit, 0 buffers), and 99 buffers on placement estimates,
-# so the slew repair runs on those and the SPEF is read again for hold.
-if { $step == "flow" } {
-  remove_fillers
-  estimate_parasitics -placement
-  repair_design
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-  }
-}
+# Repair hold with the setup margin kept. In shift mode only hold is
+# repaired: its setup checks are at 200 MHz.
 repair_timing -hold -hold_margin $::env(KNN_ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 knn_report_slack "$step after repair (estimated changes)"
 

@@ -71,16 +71,5 @@ if { [llength $reset_buffers] > 0 } {
 }
 puts "Removed [llength $reset_buffers] buffers from the synchronized reset"
 
-# Keep the clock muxes whole. Setup repair at placement cloned two gates of
-# the core clock mux and split the clock root into three nets (run 013).
-set held_cells 0
-foreach inst [$block getInsts] {
-  if { [string match u_core_clock_mux/* [$inst getName]] || [string match u_bus_clock_mux/* [$inst getName]] } {
-    $inst setDoNotTouch true
-    incr held_cells
-  }
-}
-puts "Clock muxes: $held_cells cells set dont_touch"
-
 # Buffer the partitions' outputs ahead of repair
 source [file join [file dirname [info script]] top_spine.tcl]
