@@ -496,6 +496,17 @@ scan outputs drive up to 700 um of spine wire. With the buffer in place the
 partition sees one buffer's input, and ``repair_design``, which runs next,
 sizes the driver of the long wire and repeats it.
 
+Timing repair at the top neither removes buffers (``SKIP_BUFFER_REMOVAL``)
+nor clones gates (``SKIP_GATE_CLONING``). In run 013 the repair after
+global routing removed 119 buffers, among them the repeaters that placement
+had put on the partitions' result nets: ``pr_data[207]`` then ran 664 um on
+M6 from one ``BUFx5`` at ``u_part4`` to four collector flops, with 1.557 ns
+of slew at sign-off and the routed top's setup misses, which the global
+routes' estimate had not shown. The same run's placement repair cloned two
+gates of the core clock mux and split the clock root into three nets;
+``dont_touch`` on the mux's cells is no cure, since ``repair_design`` then
+stops on the ``scan_mode`` net into the mux (RSZ-3006).
+
 Top clock tree
 --------------
 
@@ -549,6 +560,29 @@ registers, which ``scan_clk`` reaches through the whole core tree. On run
 
    Register clock delay, round 1: 528 leaves from 727.9 to 1011.8 ps at SS, target 887.1 ps, 593 buffers added
    Bus scan clock: core registers 400.5 ps after the bus registers at SS, 11 buffers in front of u_bus_clock_mux/_3_/A
+
+The port budgets count from the mean clock arrival at the registers on
+port paths, and sign-off holds each of those registers within 50 ps of that
+mean. The skid registers behind the dispatch and ingress clock gates
+(``head_query``, ``spare_query``, ``head_point``, ``spare_point``) arrived
+60 to 100 ps after the others in run 013 (139 of 406 over). No buffer makes
+a branch earlier, so ``top_port_balance.tcl`` clocks the early ones later:
+it walks the netlist from every data port to its registers, and hangs each
+group of early port registers of one leaf on a chain of whole buffers on
+that leaf's net, up to ``KNN_PORT_WINDOW`` (45 ps) below the latest port
+register at SS. On run 013's tree database (placement estimates) it took the
+core_clk port registers from 85 over 50 ps at SS to none, with 32
+buffers::
+
+   Port registers before balancing, slow: 393 registers, 869.1 to 984.9 ps, mean 933.8, worst 64.6 ps from the mean, 85 over 50 ps
+   Port registers after balancing, slow: 393 registers, 921.5 to 984.9 ps, mean 956.5, worst 35.1 ps from the mean, 0 over 50 ps
+
+The tree's leaves hold at most 16 sinks within 40 um
+(``-sink_clustering_size`` and ``-sink_clustering_max_diameter`` in
+``CTS_ARGS``, which replaces the ``CTS_CLUSTER_*`` settings), as in the
+partition: the builder's default clusters left 9 clock pins over 60 ps at TT
+in run 013.
+
 ``make top-clock-report`` prints each unit's and branch's clock arrival,
 and each partition pin's, after the tree (``CLOCK_STAGE=4_cts``) or on the
 final database.
@@ -561,12 +595,19 @@ Top ECO
 ``make top-eco`` repairs the routed top in ``build/flow/knn_top/eco`` with
 the extracted parasitics of both corners, in two sessions because a timer
 session holds one set of constraints. The first reads the flow's
-constraints, repairs slew and capacitance and then hold with a 5 ps margin
+constraints, repairs slew and capacitance on placement estimates with the
+platform's wire RC (with the SPEF loaded ``repair_design`` inserted no
+buffer on run 013's 55 nets over the limit, and without the wire RC it fell
+back to wire load models), reads the SPEF and repairs hold with a 5 ps margin
 (``KNN_ECO_HOLD_MARGIN``) and no loss of setup, legalizes the new and
 resized cells with every other cell held, and writes ``7_1_eco.odb``. The
 second reads the shift mode's constraints (``KNN_ECO_SHIFT_SDC``) and
 repairs hold again, then routes every net whose pins changed since the
-first session and fills the rows. Setup is not repaired in this stage. If the router stops on a pin without an
+first session and fills the rows; with no such net it routes nothing. On
+run 013's top the shift session found the two endpoints of the shift mode's
+hold miss, from ``core_rst_n`` into the reset synchronizer's first stage,
+and mended them with 5 hold buffers (-21.71 ps to +6.24 ps, estimated).
+Setup is not repaired in this stage. If the router stops on a pin without an
 access point (DRT-1231), it routes every signal wire again along the kept
 guides. The final report and GDS then run in the ECO folder, and the
 sign-off reads its database.

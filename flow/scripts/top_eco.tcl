@@ -151,6 +151,7 @@ foreach net [$block getNets] {
 }
 puts "ECO: $changed nets to route again"
 global_route -end_incremental
+set ::knn_route [expr {$changed > 0}]
 
 # Route the changed nets. The router can stop on a pin without an access
 # point far from any edit (DRT-1231); a second attempt then routes every
@@ -165,7 +166,7 @@ proc knn_drop_wires { block } {
   }
   puts "ECO: routing all $dropped signal nets again"
 }
-for { set attempt 0 } { 1 } { incr attempt } {
+for { set attempt 0 } { $::knn_route } { incr attempt } {
   set failed [catch { detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1 } message]
   if { !$failed } {
     break
