@@ -57,7 +57,7 @@ come from the review of the first full pass of both levels (run record 012).
      - Delaying the SRAM clocks by 150 ps raises the hold need at each SRAM input from about 50 to 208 ps at FF. The 5,920 inputs are about 130 ps short, which takes some 17,000 delay cells, and the padding lands in the second cycle of the search step.
      - medium
      - Useful skew is taken at the launch side by clocking the read registers up to 150 ps early. The SRAM clocks stay on time.
-     - Placed and routed timing of the search step and the hold-buffer count, recorded in the run records
+     - Placed and routed timing of the search step and the hold-buffer count, run records 006 and 009
    * - DR9
      - A lane reads the first entry outside the half-window before it stops. A 32-point window takes about 13 steps a lane, not 11.
      - low
@@ -117,17 +117,17 @@ come from the review of the first full pass of both levels (run record 012).
      - The partition port hold budgets (-10 ps in, -55 ps out) were estimates, not derived from the spine's wires.
      - medium
      - Derived from the placed top at FF: the earliest input arrival is 37.1 ps and the latest output hold 6.8 ps after the edge, so with 50 ps of skew the budgets become -15 ps in and -60 ps out, which the partition's SDCs and flow now use.
-     - Run record 011
+     - Run record 011 (the derivation), run record 012 (the budgets in use)
    * - DR21
      - The top's SDCs derated ``fakeram_256x64``, which the top's own flow cannot see (STA-0354), so a constraint matched nothing.
      - low
-     - The SRAM derates moved to ``constraints/knn_flat.sdc``, which only flat timing reads. CI fails on any constraint that matches nothing in the top's synthesis, and did so on the old top log.
+     - The SRAM derates moved to ``constraints/knn_flat.sdc``, which only flat timing reads. CI fails on any constraint that matches nothing in the top's synthesis; no record shows it failing on the old top log.
      - ``make ci-top-sdc`` in CI
    * - DR22
-     - Mutants 95 and 99 (flush terms of the lane valid flags) and 102 (the partition's query-ready history after BIST) survived every bench run.
+     - Mutants 93 and 95 (flush terms of the lane valid flags) and 102 of run 005 (the partition's query-ready history after BIST) survived every bench run.
      - low
-     - Tests with a BIST start in each state of a lane's search and queries in the cycles right after a BIST run.
-     - Run record 007
+     - Tests with a BIST start in each state of a lane's search and queries in the cycles right after a BIST run. 93 and 95 survived them too, and run record 007 gives why no input reaches them or 102.
+     - Run record 007 (survivors listed there, not killed)
    * - DR23
      - The sorters, not the ring writer and the BIST engine, sat in the partition's south band, against the plan.
      - low
@@ -137,7 +137,7 @@ come from the review of the first full pass of both levels (run record 012).
      - The top outline was drawn around the two-engine partition of 203.0 x 136.1 um.
      - medium
      - The outline is derived again from the one-engine partition (188.784 x 127.440 um): core 841.536 x 336.960 um at 2.50:1, spine 82.08 um.
-     - Run record 011, ``make check-floorplan``
+     - Run record 011 (``make check-floorplan-top``)
    * - DR25
      - The partition's ``rst_n`` port drove every synchronous reset of the partition directly. With the port budget of 600 ps outside, the reset had 400 ps to reach about 4,400 flops, and the first clock tree missed by 96.9 ps on 110 such paths.
      - high
@@ -187,17 +187,17 @@ come from the review of the first full pass of both levels (run record 012).
      - ``hreadyout`` and ``hresp`` are constant and 47 top inputs are unread, none listed.
      - low
      - Each is listed under ``[[allow]]`` by name with the reason from the interface specification: no wait states, OKAY only, word registers, a transfer taken on ``htrans[1]``, one writable bit, reserved point bits.
-     - ``signoff run --only structure`` on the placed top, run record 013
+     - The check ``structure`` in the whole sign-off of the routed top before its ECO stage, run record 013
    * - DR35
      - 110 crossings had no ``[[crossing]]`` entry.
      - medium
      - The core reset and the synchronized core reset are listed as resets, the BIST request, acknowledge and the order count's Gray code as synchronizers, and the held BIST results as qualified by the synchronized acknowledge.
-     - ``signoff run --only crossings`` on the placed top, run record 013
+     - The check ``crossings`` in the whole sign-off of the routed top before its ECO stage, run record 013
    * - DR36
      - Flat timing read the flow's top SPEF, not the parasitics that the top's sign-off extracts.
      - medium
      - ``make checks`` reads each level's sign-off parasitics by default, the partition's SPEF once for each instance.
-     - Run record 013, ``make signoff-checks``
+     - Run record 013 (``make checks``, which ``make signoff-checks`` runs on the sign-off folders)
    * - DR37
      - runs/signoff.csv held no row for the top.
      - low
