@@ -121,7 +121,7 @@ come from the review of the first full pass of both levels (run record 012).
    * - DR21
      - The top's SDCs derated ``fakeram_256x64``, which the top's own flow cannot see (STA-0354), so a constraint matched nothing.
      - low
-     - The SRAM derates moved to ``constraints/knn_flat.sdc``, which only flat timing reads. CI fails on any constraint that matches nothing in the top's synthesis; no record shows it failing on the old top log.
+     - The SRAM derates moved to ``constraints/knn_flat.sdc``, which only flat timing reads. CI fails on any constraint that matches nothing in the top's synthesis; run record 014 shows it failing on a log that holds such a warning.
      - ``make ci-top-sdc`` in CI
    * - DR22
      - Mutants 93 and 95 (flush terms of the lane valid flags) and 102 of run 005 (the partition's query-ready history after BIST) survived every bench run.
