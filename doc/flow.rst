@@ -594,7 +594,11 @@ Top ECO
 
 ``make top-eco`` repairs the routed top in ``build/flow/knn_top/eco`` with
 the extracted parasitics of both corners, in two sessions because a timer
-session holds one set of constraints. The first reads the flow's
+session holds one set of constraints. It starts from the routed database
+before the fillers (``5_2_route.odb``), on which the flow's router ended
+clean: started from the filled database with its fillers removed, the
+router's first pass on run 013's top found 779 spacing violations on M1 and
+M2 spread over the die, and three more passes left 773. The first session reads the flow's
 constraints, repairs slew and capacitance on placement estimates with the
 platform's wire RC (with the SPEF loaded ``repair_design`` inserted no
 buffer on run 013's 55 nets over the limit, and without the wire RC it fell

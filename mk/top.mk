@@ -142,7 +142,7 @@ TOP_VIEWS = $(TOP_ECO)/results
 
 $(TOP_STAMPS)/eco.sha: $(TOP_RESULTS)/6_final.odb FORCE
 	$(call stamp_inputs,$(TOP_PNR),KNN_FLOW_SDC KNN_ECO_SHIFT_SDC KNN_ECO_HOLD_MARGIN CORNERS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS,\
-	  $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(SCRIPTS)/top_eco.tcl)
+	  $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/6_final.spef $(SCRIPTS)/top_eco.tcl)
 
 $(TOP_ECO)/results/6_1_fill.odb: $(TOP_STAMPS)/eco.sha
 	@mkdir -p $(TOP_ECO)/results $(TOP_ECO)/logs $(TOP_ECO)/reports

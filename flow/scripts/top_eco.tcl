@@ -7,8 +7,13 @@
 set eco $::env(KNN_ECO_RESULTS)
 set reports $::env(REPORTS_DIR)
 set step $::env(KNN_ECO_STEP)
+# The first session starts from the routed database before the fillers
+# (5_2_route.odb), on which the flow's router ended clean. Started from the
+# filled one with its fillers removed, the router's first pass on run 013's
+# top found 779 spacing violations on M1 and M2 spread over the die, and
+# three more passes left 773.
 if { $step == "flow" } {
-  set start $::env(RESULTS_DIR)/6_final.odb
+  set start $::env(RESULTS_DIR)/5_2_route.odb
   set sdc $::env(KNN_FLOW_SDC)
 } elseif { $step == "shift" } {
   set start $eco/7_1_eco.odb
@@ -76,7 +81,6 @@ if { $step == "flow" } {
 # it fell back to wire load models and inserted none either (first run of
 # this stage on run 013's top). The SPEF is then read for hold.
 if { $step == "flow" } {
-  remove_fillers
   estimate_parasitics -placement
   repair_design
 }
