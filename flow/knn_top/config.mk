@@ -79,8 +79,15 @@ export POST_DETAIL_PLACE_TCL = $(KNN_SCRIPTS)/place_repair.tcl
 # The buffers that repair puts on the south ports under a partition lie up
 # to 25 um from the nearest free site, beyond the legalizer's default reach
 export DETAIL_PLACEMENT_ARGS = -max_displacement {100 30}
-export SETUP_SLACK_MARGIN = 0
+# Setup is repaired with 40 ps and slew with 25% in hand: in run 014 the
+# global routes' estimate read setup -14.03 ps after repair and the routed
+# top -51.80 ps (flow) and -46.04 ps (sign-off) on long spine nets from
+# the partitions, and 38 pins came out of routing over the 320 ps slew
+# limit at SS (up to 404 ps) that the global routes' estimate had left
+# under it.
+export SETUP_SLACK_MARGIN = 40
 export HOLD_SLACK_MARGIN = 10
+export SLEW_MARGIN = 25
 
 # Clock tree
 # KNN_PART_INSERTION says how the partitions' clock pins meet their
@@ -112,6 +119,13 @@ export KNN_FLOW_SDC = $(SDC_FILE)
 # top's port paths are clocked up to this far below the latest one at SS
 # (top_port_balance.tcl), against sign-off's 50 ps from their mean.
 export KNN_PORT_WINDOW = 45
+# KNN_LEAF_SPAN: register leaves wider than this are split, each part on a
+# copy of the leaf's buffer (top_cts_repair.tcl).
+export KNN_LEAF_SPAN = 50
+# KNN_SYNC_FIRST_DELAY buffers ahead of the core reset synchronizer's first
+# stage, for the hold of core_rst_n in shift mode (top_cts_repair.tcl).
+export KNN_SYNC_FIRST_DELAY = 3
+export KNN_SYNC_FIRST_CELL = BUFx2_ASAP7_75t_R
 # Leaves of at most 16 sinks within 40 um, as in the partition: the
 # builder's default clusters left 9 clock pins over 60 ps at TT in run 013
 # (94.7 ps on a dispatch write pointer), and CTS_ARGS replaces the

@@ -382,6 +382,165 @@ proc knn_balance_bus_scan_clock { } {
     $need $count [[$mux_pin getInst] getName] [[$mux_pin getMTerm] getName]]
 }
 
+# Split each register leaf whose sinks spread over more than
+# KNN_LEAF_SPAN um into groups within that span, each driven by a copy of
+# the leaf's buffer at its centre on the leaf's input net. The tree builder
+# gathered registers that stand one at each partition along the spine
+# (pw_valid, part_ready, out_valid, the retimed resets) into leaves 160 um
+# wide, whose BUFx24 drove them with up to 90.75 ps of slew at TT against
+# 60 ps (26 pins, run record 014).
+proc knn_span_groups { pins span } {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    set box [$pin getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if { [llength $pins] < 2 || max($width, $height) <= $span } {
+    return [list $pins]
+  }
+  set keyed {}
+  foreach pin $pins x $xs y $ys {
+    lappend keyed [list [expr {$width >= $height ? $x : $y}] $pin]
+  }
+  set sorted {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $entry 1]
+  }
+  # Cut at the widest gap
+  set cut 1
+  set widest -1
+  set keys [lmap entry [lsort -integer -index 0 $keyed] { lindex $entry 0 }]
+  for { set index 1 } { $index < [llength $keys] } { incr index } {
+    set gap [expr {[lindex $keys $index] - [lindex $keys [expr {$index - 1}]]}]
+    if { $gap > $widest } {
+      set widest $gap
+      set cut $index
+    }
+  }
+  return [concat [knn_span_groups [lrange $sorted 0 [expr {$cut - 1}]] $span] \
+                 [knn_span_groups [lrange $sorted $cut end] $span]]
+}
+
+proc knn_split_wide_leaves { } {
+  set block [ord::get_db_block]
+  set span [expr {$::env(KNN_LEAF_SPAN) * [$block getDbUnitsPerMicron]}]
+  set split 0
+  set copies 0
+  dict for {driver_name names} [knn_register_leaves] {
+    set driver [$block findInst $driver_name]
+    if { ![regexp {^BUF} [[$driver getMaster] getName]] } {
+      continue
+    }
+    set leaf_net [[$driver findITerm Y] getNet]
+    set pins {}
+    foreach iterm [$leaf_net getITerms] {
+      if { [$iterm getIoType] == "INPUT" } {
+        lappend pins $iterm
+      }
+    }
+    set groups [knn_span_groups $pins $span]
+    if { [llength $groups] < 2 } {
+      continue
+    }
+    incr split
+    set input_net [[$driver findITerm A] getNet]
+    set index 0
+    foreach group $groups {
+      set x 0
+      set y 0
+      foreach pin $group {
+        set box [$pin getBBox]
+        incr x [$box xMin]
+        incr y [$box yMin]
+      }
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+      if { $index == 0 } {
+        $driver setLocation $x $y
+        incr index
+        continue
+      }
+      set name ${driver_name}_span_$index
+      set copy [odb::dbInst_create $block [$driver getMaster] $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      [$copy findITerm A] connect $input_net
+      [$copy findITerm Y] connect $net
+      foreach pin $group {
+        $pin disconnect
+        $pin connect $net
+      }
+      incr copies
+      incr index
+    }
+  }
+  global_connect
+  estimate_parasitics -placement
+  puts "Wide leaves: $split leaves over $::env(KNN_LEAF_SPAN) um split with $copies copies of their buffers"
+}
+
+# Delay the data of the core reset synchronizer's first stage by
+# KNN_SYNC_FIRST_DELAY buffers. In shift mode core_rst_n comes from the
+# mean clock arrival like a scan input, and the stage sits on a leaf that
+# the register balance clocks later than the mean; the flow's constraints
+# time core_rst_n as an asynchronous input without hold, so no repair sees
+# it. Run 014 before its ECO missed hold there by 11.7 ps at SS and 1.9 ps
+# at TT (2 endpoints, D and SI on one net).
+proc knn_delay_sync_first { } {
+  set block [ord::get_db_block]
+  set stage ""
+  foreach inst [$block getInsts] {
+    if { [string match u_core_reset_sync/sync_first* [$inst getName]] } {
+      set stage $inst
+    }
+  }
+  if { $stage == "" } {
+    utl::error FLW 177 "No first stage of the core reset synchronizer."
+  }
+  set master [[ord::get_db] findMaster $::env(KNN_SYNC_FIRST_CELL)]
+  if { $master == "NULL" } {
+    utl::error FLW 178 "No cell $::env(KNN_SYNC_FIRST_CELL) for the synchronizer's data delay."
+  }
+  set data [[$stage findITerm D] getNet]
+  set loads {}
+  foreach name {D SI} {
+    set iterm [$stage findITerm $name]
+    if { [$iterm getNet] == $data } {
+      lappend loads $iterm
+    }
+  }
+  lassign [$stage getLocation] x y
+  set input $data
+  for { set index 0 } { $index < $::env(KNN_SYNC_FIRST_DELAY) } { incr index } {
+    set inst [odb::dbInst_create $block $master knn_sync_first_delay_$index]
+    set net [odb::dbNet_create $block knn_sync_first_delay_${index}_net]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $net
+    set input $net
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  global_connect
+  puts "Synchronizer: $::env(KNN_SYNC_FIRST_DELAY) x $::env(KNN_SYNC_FIRST_CELL) ahead of [$stage getName] ([llength $loads] pins)"
+}
+
+if { $::env(KNN_LEAF_SPAN) > 0 } {
+  knn_split_wide_leaves
+}
+if { $::env(KNN_SYNC_FIRST_DELAY) > 0 } {
+  knn_delay_sync_first
+}
+
 if { $::env(KNN_BALANCE_REGISTERS) } {
   knn_balance_registers
   knn_balance_bus_scan_clock
