@@ -171,3 +171,12 @@ only; it is repaired after the tree.
      - 0
      - 0 router markers
      - core 841.536 x 336.960 um
+   * - `014 <014_top_repeaters.rst>`_
+     - knn_top
+     - repeaters kept (no buffer removal), leaves of 16 within 40 um; routed, whole sign-off before any ECO (SIGNOFF OPEN)
+     - -46.04
+     - 
+     - +2.32 at FF in func; shift -11.71
+     - 0
+     - 0 router markers
+     - core 841.536 x 336.960 um

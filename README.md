@@ -26,13 +26,15 @@ sixteen engines, and its bench runs in CI too.
 
 `knn_part` is **signed off**: its whole `signoff run --record` in `func`,
 `mbist` and `shift` at every corner gives SIGNOFF PASS (runs/013). The top
-has been built again on the signed-off partition's views and run through
-the whole sign-off (runs/013), and is **not signed off**: it passes
-structure, crossings, static drop, power, routing, LVS and the rest, and
-misses setup on the spine, data slew on partition result nets that no
-repair buffered, shift hold on two endpoints, port skew and clock slew.
-Flat timing across both levels misses setup at SS and shift hold. Every
-miss stands in `signoff/pending` with its figure.
+has been built again on the signed-off partition's views with its
+repeaters kept (runs/014) and run through the whole sign-off, and is **not
+signed off**: SIGNOFF OPEN, 26 checks pass (structure, crossings, static
+drop, power, routing, DRC, LVS, port skew and the rest), and it misses
+setup by 46 ps on six spine endpoints, output setup by 38 ps on two scan
+ports, shift hold by 11.7 ps on the reset synchronizer, clock slew on 26
+pins of wide leaves and data slew on 38 pins. Flat timing across both
+levels misses setup at SS and shift hold. Every miss stands in
+`signoff/pending` with its figure.
 
 **RTL freeze** is declared as of commit 63ffd0b's RTL, which these runs
 left unchanged: from now on an RTL change needs a reason from a report, a
@@ -68,15 +70,15 @@ review or a failing test. The outlines at freeze are:
 | `knn_part` SRAM read path | read register behind buffers only, shared by BIST | 640 of 640 bits | runs/013, `make read-path-part` |
 | `knn_part` gate-level BIST, clean and one stuck bit per macro | each faulty macro's bit alone, 30,000 cycles | 11 runs pass, 5,125 cycles | runs/013, `make bist-gate-part` |
 | `knn_top` outline | about 2.5:1 | die 845.856 x 341.280 um, core 841.536 x 336.960 um | runs/011 |
-| `knn_top` layout | routed, signed off | routed with 0 violations on M2 to M7, GDS written; sign-off setup -110.7 ps at SS (78 endpoints), output setup -37.6 ps, hold passes in func and mbist, shift hold -32.3 ps (2 endpoints), port skew 85.3 ps (limit 50), clock slew 94.7 ps at TT (9 pins), data slew up to 1.557 ns (102 pins); structure, crossings, DRC, LVS, routing, gatesim, mutants pass; 521.9 mW; SIGNOFF FAIL (electrical), open slack and clocks | runs/013, signoff/pending |
-| `knn_top` static IR drop | at most 2.2% | 1.31% VDD, 1.25% VSS; with the partition's 0.515% and 0.688%, 1.83% and 1.94% against 3%, at the points under 16 um bumps | runs/013 |
+| `knn_top` layout | routed, signed off | routed with 0 violations on M2 to M7, GDS written; sign-off setup -46.04 ps at SS (6 endpoints), output setup -38.39 ps (2 ports), hold passes in func and mbist (+2.32 ps at FF), shift hold -11.71 ps at SS (2 endpoints), port skew 47.25 ps (limit 50), clock slew 90.75 ps at TT (26 pins), data slew up to 404 ps (38 pins); structure, crossings, DRC, LVS, routing, gatesim, mutants pass; 521.8 mW; SIGNOFF OPEN (slack, clocks, electrical) | runs/014, signoff/pending |
+| `knn_top` static IR drop | at most 2.2% | 1.31% VDD, 1.25% VSS; with the partition's 0.515% and 0.688%, 1.82% and 1.93% against 3%, at the points under 16 um bumps | runs/014 |
 | Four-state reset simulation | no unknown control output | pass | `make reset-check` |
-| Flat timing across both levels, sign-off parasitics | 0 ps | setup -118.89 ps at SS (partition to top), shift hold -45.71 ps at FF (top, 3 endpoints); func and mbist hold pass | runs/013 |
-| Partition's worst hold at FF in flat timing | 0 ps | +12.27 ps (SRAM paths), +14.22 ps (registers) | runs/013 |
-| Partitions' mean insertion minus the top's, SS | | +51.36 ps; top registers 792 to 942 ps | runs/013 |
-| SLVT share of both levels | at most 35% | 19.17% | runs/013 |
-| Macro-to-BIST map | each macro on its fail bit | 80 of 80 | runs/013 |
-| Scan shift simulation, routed | every chain | 40 chains, 41,311 flops, pass | runs/013 |
+| Flat timing across both levels, sign-off parasitics | 0 ps | setup at SS -56.98 ps partition to top (7), -73.80 ps top (6, an input path: the flat sessions count budgets from both levels' mean); shift hold -11.10 ps at SS, -15.69 ps at FF (top); func and mbist hold pass | runs/014 |
+| Partition's worst hold at FF in flat timing | 0 ps | +12.31 ps (SRAM paths), +14.22 ps (registers) | runs/014 |
+| Partitions' mean insertion minus the top's, SS | | +62.76 ps (+11.22 ps at FF); top registers' mean 863.62 ps | runs/014 |
+| SLVT share of both levels | at most 35% | 19.18% | runs/014 |
+| Macro-to-BIST map | each macro on its fail bit | 80 of 80 | runs/014 |
+| Scan shift simulation, routed | every chain | 40 chains, 41,311 flops, pass | runs/014 |
 | Gate-level BIST of the routed top over AHB-Lite | each faulty macro's bit alone, 30,000 cycles | clean and 10 fault runs pass, 5,141 cycles; swapped-bit copy rejected | runs/013, `make signoff-bist` |
 
 The partition figures are from the whole `signoff run signoff/knn_part.toml
