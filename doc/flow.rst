@@ -583,6 +583,26 @@ The tree's leaves hold at most 16 sinks within 40 um
 partition: the builder's default clusters left 9 clock pins over 60 ps at TT
 in run 013.
 
+Before the balance, register leaves whose sinks spread over more than
+``KNN_LEAF_SPAN`` (50 um) are split at their widest gaps, each part on a
+copy of the leaf's buffer at its centre on the leaf's input net. The tree
+builder had gathered registers that stand one at each partition along the
+spine (``pw_valid``, ``part_ready``, ``out_valid``, the retimed resets) into
+leaves 160 um wide, and their ``BUFx24`` drove them with 90.75 ps of slew
+at TT (26 pins, run record 014). The same hook puts
+``KNN_SYNC_FIRST_DELAY`` (3) ``BUFx2_ASAP7_75t_R`` ahead of the core reset
+synchronizer's first stage: in shift mode ``core_rst_n`` comes from the
+mean clock arrival like a scan input, the stage sits on a leaf that the
+balance clocks later than the mean, and the flow's constraints time
+``core_rst_n`` as an asynchronous input without hold, so no repair sees
+the 11.7 ps that run 014 missed there at SS.
+
+The top repairs setup with 40 ps in hand (``SETUP_SLACK_MARGIN``) and slew
+with 25% (``SLEW_MARGIN``): in run 014 the global routes' estimate read
+setup -14.03 ps after repair and the routed top -51.80 ps on long spine
+nets, and 38 pins came out of routing over the slew limit that the
+estimate had left under it.
+
 ``make top-clock-report`` prints each unit's and branch's clock arrival,
 and each partition pin's, after the tree (``CLOCK_STAGE=4_cts``) or on the
 final database.
