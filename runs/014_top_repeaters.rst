@@ -211,16 +211,62 @@ run on a log that holds such a warning and failed on it::
 Run 015
 -------
 
-From this run's sign-off, the next top run (from global placement) takes
-the ECO's work into the flow:
+From this run's sign-off, the next top run (``make top-gds TOP_CORES=8``
+from synthesis, commit "Top: split register leaves wider than 50 um, ...")
+took the ECO's work into the flow:
 
 * register leaves wider than 50 um are split after the tree, each part on a
-  copy of the leaf's buffer (on this run's placement: 16 leaves, 23 copies);
+  copy of the leaf's buffer (16 leaves, 23 copies);
 * three ``BUFx2_ASAP7_75t_R`` ahead of the core reset synchronizer's first
   stage, for the shift hold that no repair sees;
 * setup repaired with 40 ps and slew with 25% in hand, for the 32 ps by
   which routed setup fell short of the global routes' estimate and the
   slew misses that the estimate hid.
+
+It routed with 0 violations (detailed routing 75 minutes). The flow read
+setup -54.66 ps after the repair at global route (7 endpoints, scan paths
+into ``u_mbist_ctrl``; 759 cells resized) and -92.98 ps / -8.10 ps on the
+routed top. Only the timing checks of the sign-off were run on it
+(``signoff run signoff/knn_top.toml --only slack,clocks,electrical
+--out build/signoff/knn_top_015``, SIGNOFF PARTIAL), so it is not signed off
+and runs/signoff.csv keeps this run's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off timing checks)
+     - Run 014 (whole run)
+     - Run 015 (timing checks only)
+   * - Setup at SS
+     - -46.04 ps, 6 endpoints
+     - -60.66 ps, 4 endpoints (``u_part4/mbist_fail[2]`` to ``u_mbist_ctrl/fail_result[42]``)
+   * - Output setup at SS
+     - -38.39 ps, 2 ports
+     - -105.63 ps, 3 ports (``u_part4/scan_out[1]`` to ``scan_out[25]``)
+   * - Hold, func and mbist
+     - passes
+     - -0.21 ps at FF, 1 endpoint (``qry_data[47]`` to ``u_dispatch/head_query[47]``)
+   * - Shift hold
+     - -11.71 ps at SS (reset synchronizer)
+     - synchronizer met; -6.95 ps at FF, 12 endpoints (``qry_data`` into ``head_query``)
+   * - Port skew, core_clk at SS
+     - 47.25 ps, 0 over
+     - 56.65 ps, 2 of 406 over (``u_dispatch/g_queue[7].out_query[80]`` late)
+   * - Clock slew at TT
+     - 90.75 ps, 26 pins
+     - passes (60 ps)
+   * - Data slew at SS
+     - 404 ps, 38 pins
+     - 380 ps, 4 pins
+
+The leaf split and the slew margin did what they were for; the synchronizer
+delay closed its hold. Setup on the partitions' BIST and scan outputs got
+worse, and the port registers' skew and the input hold of the query head
+registers moved past their limits. The next run keeps the leaf split, the
+slew margin and the synchronizer delay, and has to find why the
+partitions' output paths to the east strip and the south scan ports lost
+15 to 67 ps (the setup margin made repair resize 759 cells at global
+route, against 271 in run 014).
 
 Scan and BIST
 -------------

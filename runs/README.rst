@@ -180,3 +180,12 @@ only; it is repaired after the tree.
      - 0
      - 0 router markers
      - core 841.536 x 336.960 um
+   * - `014 <014_top_repeaters.rst>`_ (run 015)
+     - knn_top
+     - wide leaves split, synchronizer delay, setup and slew margins; routed, sign-off timing checks only (PARTIAL)
+     - -60.66 (output -105.63)
+     - 
+     - -0.21 at FF in func; shift -6.95 at FF
+     - 0
+     - 0 router markers
+     - core 841.536 x 336.960 um
