@@ -276,5 +276,12 @@ map that this run's flow wrote::
 
    scan_shift: PASS 40 chains, 41311 flops, 46969 output and 660976 flop comparisons
 
-The gate-level BIST of the routed top over AHB-Lite was not run on this
-run's netlists. No view of the top was written from this run.
+``make signoff-bist`` on the same netlists: the clean run and the ten
+fault runs (one stuck bit in macro k of every partition) each read back
+exactly the faulty macros' bits through ``hrdata`` in 5,141 cycles, and the
+copy with ``u_part2`` fail bits 5 and 6 swapped was rejected::
+
+   bist_gate: PASS top BIST, 11 runs
+   bist_gate: PASS, the check rejects the swapped fail bits and a run over the limit
+
+No view of the top was written from this run.

@@ -34,7 +34,12 @@ setup by 46 ps on six spine endpoints, output setup by 38 ps on two scan
 ports, shift hold by 11.7 ps on the reset synchronizer, clock slew on 26
 pins of wide leaves and data slew on 38 pins. Flat timing across both
 levels misses setup at SS and shift hold. Every miss stands in
-`signoff/pending` with its figure.
+`signoff/pending` with its figure. The flow as committed is that of run
+015 (runs/014, same record), which adds the wide-leaf split, the
+synchronizer delay and the setup and slew margins; only its timing checks
+have run (clock slew met, 4 slew pins, setup -60.66 ps, output setup
+-105.63 ps), so the figures in the table below and in runs/signoff.csv are
+run 014's, and `make signoff` on this commit rebuilds run 015.
 
 **RTL freeze** is declared as of commit 63ffd0b's RTL, which these runs
 left unchanged: from now on an RTL change needs a reason from a report, a
@@ -79,7 +84,7 @@ review or a failing test. The outlines at freeze are:
 | SLVT share of both levels | at most 35% | 19.18% | runs/014 |
 | Macro-to-BIST map | each macro on its fail bit | 80 of 80 | runs/014 |
 | Scan shift simulation, routed | every chain | 40 chains, 41,311 flops, pass | runs/014 |
-| Gate-level BIST of the routed top over AHB-Lite | each faulty macro's bit alone, 30,000 cycles | clean and 10 fault runs pass, 5,141 cycles; swapped-bit copy rejected | runs/013, `make signoff-bist` |
+| Gate-level BIST of the routed top over AHB-Lite | each faulty macro's bit alone, 30,000 cycles | clean and 10 fault runs pass, 5,141 cycles; swapped-bit copy rejected | runs/014, `make signoff-bist` |
 
 The partition figures are from the whole `signoff run signoff/knn_part.toml
 --record` on the fourth routed partition, which gave SIGNOFF PASS and
