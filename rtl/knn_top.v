@@ -95,6 +95,7 @@ module knn_top (
   wire         mbist_start;
   wire [7:0]   mbist_done;
   wire [79:0]  mbist_fail;
+  wire [79:0]  part_mbist_fail;
   wire [7:0]   order_error;
   wire [15:0]  order_gray;
 
@@ -167,6 +168,23 @@ module knn_top (
     .stream_end  (stream_end)
   );
 
+  // Retime each partition's BIST fail bits once in the spine, so that no
+  // bit crosses from a west partition to the east strip in one cycle (run
+  // record 015: -60.7 ps at SS from u_part4). A partition's fail bits
+  // settle at least a cycle before its done flag rises, and u_mbist_ctrl
+  // captures them two cycles after the last done flag, so the stage adds
+  // no cycle to a run.
+  generate
+    for (part = 0; part < 8; part = part + 1) begin : g_fail_stage
+      reg [9:0] fail_q;
+
+      always @(posedge core_clock)
+        fail_q <= part_mbist_fail[part*10 +: 10];
+
+      assign mbist_fail[part*10 +: 10] = fail_q;
+    end
+  endgenerate
+
   knn_mbist_ctrl u_mbist_ctrl (
     .clk            (core_clock),
     .rst_n          (core_reset_n),
@@ -233,7 +251,7 @@ module knn_top (
     .pr_last     (pr_last[0]),
     .mbist_start (mbist_start),
     .mbist_done  (mbist_done[0]),
-    .mbist_fail  (mbist_fail[9:0]),
+    .mbist_fail  (part_mbist_fail[9:0]),
     .order_error (order_error[0]),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
@@ -257,7 +275,7 @@ module knn_top (
     .pr_last     (pr_last[1]),
     .mbist_start (mbist_start),
     .mbist_done  (mbist_done[1]),
-    .mbist_fail  (mbist_fail[19:10]),
+    .mbist_fail  (part_mbist_fail[19:10]),
     .order_error (order_error[1]),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
@@ -281,7 +299,7 @@ module knn_top (
     .pr_last     (pr_last[2]),
     .mbist_start (mbist_start),
     .mbist_done  (mbist_done[2]),
-    .mbist_fail  (mbist_fail[29:20]),
+    .mbist_fail  (part_mbist_fail[29:20]),
     .order_error (order_error[2]),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
@@ -305,7 +323,7 @@ module knn_top (
     .pr_last     (pr_last[3]),
     .mbist_start (mbist_start),
     .mbist_done  (mbist_done[3]),
-    .mbist_fail  (mbist_fail[39:30]),
+    .mbist_fail  (part_mbist_fail[39:30]),
     .order_error (order_error[3]),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
@@ -329,7 +347,7 @@ module knn_top (
     .pr_last     (pr_last[4]),
     .mbist_start (mbist_start),
     .mbist_done  (mbist_done[4]),
-    .mbist_fail  (mbist_fail[49:40]),
+    .mbist_fail  (part_mbist_fail[49:40]),
     .order_error (order_error[4]),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
@@ -353,7 +371,7 @@ module knn_top (
     .pr_last     (pr_last[5]),
     .mbist_start (mbist_start),
     .mbist_done  (mbist_done[5]),
-    .mbist_fail  (mbist_fail[59:50]),
+    .mbist_fail  (part_mbist_fail[59:50]),
     .order_error (order_error[5]),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
@@ -377,7 +395,7 @@ module knn_top (
     .pr_last     (pr_last[6]),
     .mbist_start (mbist_start),
     .mbist_done  (mbist_done[6]),
-    .mbist_fail  (mbist_fail[69:60]),
+    .mbist_fail  (part_mbist_fail[69:60]),
     .order_error (order_error[6]),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
@@ -401,7 +419,7 @@ module knn_top (
     .pr_last     (pr_last[7]),
     .mbist_start (mbist_start),
     .mbist_done  (mbist_done[7]),
-    .mbist_fail  (mbist_fail[79:70]),
+    .mbist_fail  (part_mbist_fail[79:70]),
     .order_error (order_error[7]),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),

@@ -86,7 +86,11 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {100 30}
 # limit at SS (up to 404 ps) that the global routes' estimate had left
 # under it.
 export SETUP_SLACK_MARGIN = 40
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired with 20 ps in hand: with 10, run 015's sign-off read
+# -0.21 ps at FF in func and -6.95 ps in shift on qry_data into
+# u_dispatch/head_query, whose port budgets count from a mean arrival
+# that the flow's estimate and the shift mode's clock path move.
+export HOLD_SLACK_MARGIN = 20
 export SLEW_MARGIN = 25
 
 # Clock tree
@@ -117,8 +121,12 @@ export KNN_CTS_REPAIR ?= 1
 export KNN_FLOW_SDC = $(SDC_FILE)
 # KNN_PORT_WINDOW: after the leaves are balanced, the early registers on the
 # top's port paths are clocked up to this far below the latest one at SS
-# (top_port_balance.tcl), against sign-off's 50 ps from their mean.
-export KNN_PORT_WINDOW = 45
+# (top_port_balance.tcl), against sign-off's 50 ps from their mean. With
+# 45, run 015's port registers lay within 26.2 ps of their mean after the
+# tree, and sign-off found two of them 56.65 ps late after routing
+# (u_dispatch/g_queue[7].out_query[80]): 35 draws the mean towards the
+# late ones.
+export KNN_PORT_WINDOW = 35
 # KNN_LEAF_SPAN: register leaves wider than this are split, each part on a
 # copy of the leaf's buffer (top_cts_repair.tcl).
 export KNN_LEAF_SPAN = 50

@@ -128,28 +128,52 @@ set result_pins [ports_matching $block {res_*}]
 spread_pins [concat $ingress_pins $query_pins] west $die_lx $spine_ly $spine_uy
 spread_pins $result_pins east $die_ux $spine_ly $spine_uy
 
-# Place core_clk at the centre channel of the south row, scan inputs and the
-# core controls west of it, scan outputs east of it, and the bus with its
-# clock and reset under the east strip
+# Place core_clk at the centre channel of the south row with the core
+# controls west of it and the top's own scan ports (chains 0 to 7) east of
+# it, and the bus with its clock and reset under the east strip. Each
+# partition's scan ports (chain 8+4p+c) sit at the mouth of the channel
+# beside its column: columns 0 and 1 share the channel between them, as do
+# columns 2 and 3. Run record 015 had the scan ports in index order along
+# the south edge, so that u_part4's outputs crossed 650 um to
+# scan_out[25] and missed their func budget by 105.6 ps.
 set clock_x [expr {$core_lx + 2 * $part_width + 1.5 * $channel}]
-set scan_inputs [ports_matching $block {scan_in*}]
 set core_controls [ports_matching $block {scan_mode scan_en scan_clk core_rst_n}]
-set scan_outputs [ports_matching $block {scan_out*}]
+set scan_chains [llength [ports_matching $block {scan_in*}]]
+set top_chains [expr {$scan_chains - 4 * [llength $partitions]}]
+set top_scan {}
+for { set chain 0 } { $chain < $top_chains } { incr chain } {
+  lappend top_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
 set bus_pins [concat [ports_matching $block {hclk hresetn}] \
   [ports_matching $block {hsel haddr* htrans* hwrite hsize* hwdata* hready}] \
   [ports_matching $block {hrdata* hreadyout hresp}]]
-spread_pins $scan_inputs south $die_ly [expr {$core_lx + 4.0}] [expr {$clock_x - 8.0}]
 spread_pins $core_controls south $die_ly [expr {$clock_x - 6.0}] [expr {$clock_x - 1.0}]
 place_pin -pin_name core_clk -layer M5 -location [list $clock_x $die_ly] \
   -pin_size {0.024 0.240} -force_to_die_boundary
-spread_pins $scan_outputs south $die_ly [expr {$clock_x + 8.0}] [expr {$keep_lx - 4.0}]
+spread_pins $top_scan south $die_ly [expr {$clock_x + 1.0}] [expr {$clock_x + 5.0}]
+set partition_scan {}
+for { set column 0 } { $column < 4 } { incr column } {
+  set names {}
+  foreach index [list $column [expr {$column + 4}]] {
+    for { set chain 0 } { $chain < 4 } { incr chain } {
+      set top_chain [expr {$top_chains + 4 * $index + $chain}]
+      lappend names "scan_in\[$top_chain\]" "scan_out\[$top_chain\]"
+    }
+  }
+  # The channel east of columns 0 and 2, west half for the even column
+  set channel_lx [expr {$core_lx + (2 * ($column / 2) + 1) * $part_width + 2 * ($column / 2) * $channel}]
+  set from [expr {$channel_lx + ($column % 2 ? 0.5 * $channel : 1.0)}]
+  set to [expr {$channel_lx + ($column % 2 ? $channel - 1.0 : 0.5 * $channel)}]
+  spread_pins $names south $die_ly $from $to
+  set partition_scan [concat $partition_scan $names]
+}
 spread_pins $bus_pins south $die_ly [expr {$keep_lx + 1.0}] [expr {$core_ux - 1.0}]
 
 unsuppress_message PPL 70
 
 # Stop on any port that no group took
-set placed [concat $ingress_pins $query_pins $result_pins $scan_inputs $core_controls \
-  $scan_outputs $bus_pins core_clk]
+set placed [concat $ingress_pins $query_pins $result_pins $top_scan $core_controls \
+  $partition_scan $bus_pins core_clk]
 foreach bterm [$block getBTerms] {
   if { [lsearch -exact $placed [$bterm getName]] < 0 } {
     utl::error FLW 132 "Port [$bterm getName] belongs to no pin group."
@@ -157,5 +181,5 @@ foreach bterm [$block getBTerms] {
 }
 puts "Pins: [llength $ingress_pins] ingress and [llength $query_pins] query west,\
  [llength $result_pins] result east, [llength $bus_pins] bus,\
- [expr {[llength $scan_inputs] + [llength $scan_outputs] + [llength $core_controls]}] test and core\
+ [expr {[llength $top_scan] + [llength $partition_scan] + [llength $core_controls]}] test and core\
  south, core_clk at x = [format %.3f $clock_x]"
