@@ -312,7 +312,7 @@ clean-flow:
 
 FORCE:
 
-all: part-eco part-abstract part-image top-eco check-floorplan
+all: part-eco part-abstract part-image top-gds check-floorplan
 include $(ROOT)/mk/top.mk
 include $(ROOT)/mk/verify.mk
 include $(ROOT)/mk/scan.mk

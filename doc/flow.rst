@@ -633,8 +633,10 @@ hold miss, from ``core_rst_n`` into the reset synchronizer's first stage,
 and mended them with 5 hold buffers (-21.71 ps to +6.24 ps, estimated).
 Setup is not repaired in this stage. If the router stops on a pin without an
 access point (DRT-1231), it routes every signal wire again along the kept
-guides. The final report and GDS then run in the ECO folder, and the
-sign-off reads its database.
+guides. The final report and GDS then run in the ECO folder. Its router
+has not converged on the top (run record 014), so the views, the
+sign-off and the tests read the routed top in ``build/flow/knn_top/results``
+and no result depends on this stage.
 
 Top drop analysis
 -----------------

@@ -13,9 +13,11 @@ add what you need to place, power, clock, constrain and test the block.
 Hand-off files
 --------------
 
-The small views of both levels are committed in ``views/``, and each is
-written from the routed database that the ECO stage of its level leaves in
-``build/flow/<level>/eco/results``.
+The small views of both levels are committed in ``views/``. The
+partition's are written from the routed database that its ECO stage leaves
+in ``build/flow/knn_part/eco/results``, and the top's from its routed
+database in ``build/flow/knn_top/results`` (the top's ECO stage has not
+converged, and no view or result reads it).
 
 .. list-table::
    :header-rows: 1
@@ -130,10 +132,15 @@ the top.
      - ``res_*``
      - 51
      - M4
-   * - South, under the south row
-     - ``scan_in[39:0]``, then ``scan_mode``, ``scan_en``, ``scan_clk``,
-       ``core_rst_n``, ``core_clk`` at the centre channel, then
-       ``scan_out[39:0]``
+   * - South, at the three channels of the south row
+     - At the centre channel ``scan_mode``, ``scan_en``, ``scan_clk``,
+       ``core_rst_n``, ``core_clk``, then ``scan_in`` and ``scan_out`` of
+       the top's chains 0 to 7. At the channel east of column 0 the scan
+       ports of ``u_part0`` and ``u_part4`` (chains 8 to 11 and 24 to 27),
+       then of ``u_part1`` and ``u_part5`` (12 to 15, 28 to 31); at the
+       channel east of column 2 those of ``u_part2`` and ``u_part6`` (16 to
+       19, 32 to 35), then of ``u_part3`` and ``u_part7`` (20 to 23, 36 to
+       39). Each chain's ``scan_in`` is followed by its ``scan_out``
      - 85
      - M5
    * - South, under the east strip

@@ -6,11 +6,13 @@ TOP_SIGNOFF = $(SIGNOFF_RUNS)/knn_top
 
 .PHONY: signoff signoff-part signoff-top signoff-scan signoff-bist signoff-read-path signoff-checks signoff-summary
 
-# Run every step even when one fails, then fail on the summary. The
+# Run every step even when one fails, then fail on the summary. The views
+# are rebuilt first into build/views, which both levels' rebuilt checks
+# compare with views/. The
 # partition's run must sit at build/signoff/knn_part, where the top's levels
 # check looks for it.
 signoff:
-	@failed=""; for target in signoff-part signoff-top signoff-scan signoff-bist signoff-read-path reset-check signoff-checks; do \
+	@failed=""; for target in views-rebuilt signoff-part signoff-top signoff-scan signoff-bist signoff-read-path reset-check signoff-checks; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
 	  $(MAKE) --no-print-directory signoff-summary; \
 	  if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; echo "signoff: PASS"

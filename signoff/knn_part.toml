@@ -7,6 +7,11 @@ synth = "build/flow/knn_part/results/1_2_yosys.v"
 odb = "build/flow/knn_part/eco/results/6_final.odb"
 gds = "build/flow/knn_part/eco/results/6_final.gds"
 
+# the committed hand-off views against those that make views-rebuilt writes
+[[rebuilt]]
+committed = "views/knn_part*"
+built = "build/views/knn_part*"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/knn_part.func.sdc"]

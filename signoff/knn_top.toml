@@ -8,9 +8,20 @@ design = "design.json"
 
 [files]
 synth = "build/flow/knn_top/results/1_2_yosys.v"
-# the routed database before the ECO stage, which has not yet run to its end
+# the routed top; its ECO stage has not converged and no result reads it
 odb = "build/flow/knn_top/results/6_final.odb"
 gds = "build/flow/knn_top/results/6_final.gds"
+
+# the committed hand-off views against those that make views-rebuilt writes;
+# views/MANIFEST.csv holds the release run's hashes of the large views, whose
+# GDS carries its write time, so it is not compared
+[[rebuilt]]
+committed = "views/knn_top*"
+built = "build/views/knn_top*"
+
+[[rebuilt]]
+committed = "views/knn_bist_map.csv"
+built = "build/views/knn_bist_map.csv"
 
 [[mode]]
 name = "func"

@@ -115,6 +115,9 @@ export KNN_CLOCK_CHAIN_CELL = BUFx4_ASAP7_75t_L
 export KNN_CLOCK_CHAIN_LENGTH = 2
 export KNN_CLOCK_GATE_CELL = ICGx4_ASAP7_75t_R
 export PRE_CTS_TCL = $(KNN_SCRIPTS)/top_cts_prepare.tcl
+# The same hook moves a clock gate more than this many um from the centre
+# of its registers to that centre before the tree
+export KNN_GATE_REACH = 20
 export POST_CTS_TCL = $(KNN_SCRIPTS)/top_cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export KNN_CTS_REPAIR ?= 1

@@ -108,7 +108,8 @@ Only `SIGNOFF PASS` from a full `signoff run` counts as signed off.
                        # its scan chains, early sign-off of both levels, floorplan checks
     make part-eco      # knn_part to GDS: synthesis to routing, then the ECO stage
     make part-abstract # LEF and Liberty views of the routed knn_part, one session a corner
-    make top-eco       # knn_top to GDS on the partition's views, then its ECO stage
+    make top-gds       # knn_top to GDS on the partition's views (make top-eco adds an ECO
+                       # stage whose router has not converged, which no result reads)
     make views         # LEF, Liberty, SDC, chain maps, pin lists, BIST map and manifest
                        # of both levels into views/; make views-check compares them
     make read-path-part  # SRAM read data reaches its register through buffers only
