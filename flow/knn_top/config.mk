@@ -86,11 +86,11 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {100 30}
 # limit at SS (up to 404 ps) that the global routes' estimate had left
 # under it.
 export SETUP_SLACK_MARGIN = 40
-# Hold is repaired with 20 ps in hand: with 10, run 015's sign-off read
-# -0.21 ps at FF in func and -6.95 ps in shift on qry_data into
-# u_dispatch/head_query, whose port budgets count from a mean arrival
-# that the flow's estimate and the shift mode's clock path move.
-export HOLD_SLACK_MARGIN = 20
+# Hold is repaired with 10 ps in hand. With 20, run 017's repair after the
+# tree met the buffer limit (RSZ-0060, 8,118 hold buffers, 7,009
+# endpoints); run 015's sign-off had read -0.21 ps at FF in func and
+# -6.95 ps in shift with 10, on qry_data into u_dispatch/head_query.
+export HOLD_SLACK_MARGIN = 10
 export SLEW_MARGIN = 25
 
 # Clock tree

@@ -328,6 +328,36 @@ proc knn_balance_registers { } {
     puts [format "Register clock delay, round %d: %d leaves from %.1f to %.1f ps at SS, target %.1f ps, %d buffers added" \
       $round [llength $sorted] [lindex $sorted 0 1] [lindex $sorted end 1] $target $added]
   }
+
+  # Take buffers out again where a leaf overshot the target. A chain in
+  # front of a large leaf buffer delays more than the chain cell's own
+  # delay: in run 017 the ingress and dispatch valid and ready registers'
+  # leaves came out 148 ps after the target (1072.3 ps at SS), and the port
+  # balance then clocked 386 port registers 100 ps late to meet them.
+  foreach round {1 2} {
+    sta::worst_slack_cmd max
+    set removed 0
+    set latest 0.0
+    dict for {driver names} [knn_register_leaves] {
+      set mean [knn_registers_arrival $names core_clk slow]
+      if { $mean == {} } {
+        continue
+      }
+      set latest [expr {max($latest, $mean)}]
+      set count [expr {round(($mean - $target) / $cell_delay)}]
+      set pin [knn_clock_input [$block findInst $driver]]
+      for { set step 0 } { $step < $count } { incr step } {
+        if { ![knn_remove_before $pin knn_top_clock_delay_*] } {
+          break
+        }
+        incr removed
+      }
+    }
+    global_connect
+    estimate_parasitics -placement
+    puts [format "Register clock delay, trim %d: latest leaf %.1f ps at SS before it, target %.1f ps, %d buffers removed" \
+      $round $latest $target $removed]
+  }
 }
 
 # In shift mode scan_clk reaches the bus registers through the bus clock
