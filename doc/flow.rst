@@ -471,11 +471,22 @@ check.
      - ``pt_*``, ``qry_*``
    * - East, within the spine and south of the keep-out
      - ``res_*``
-   * - South, under the south row
-     - ``scan_in*``, then ``scan_mode``, ``scan_en``, ``scan_clk``, ``core_rst_n``,
-       ``core_clk`` at the centre channel, then ``scan_out*``
+   * - South, at the centre channel
+     - ``scan_mode``, ``scan_en``, ``scan_clk``, ``core_rst_n``, ``core_clk``,
+       then ``scan_in`` and ``scan_out`` of the top's chains 0 to 7
+   * - South, at the channels east of columns 0 and 2
+     - ``scan_in`` and ``scan_out`` of each partition's chains (8+4p+c), the
+       even column's in the channel's west half and the odd column's in its
+       east half
    * - South, under the east strip
      - ``hclk``, ``hresetn`` and the AHB-Lite ports
+
+Up to run 015 the scan inputs and outputs lay in index order along the
+south edge (``scan_in`` west of ``core_clk``, ``scan_out`` east of it), so
+that ``u_part4``'s outputs ran 650 um to ``scan_out[24]`` and
+``scan_out[25]`` and missed their func budget by 105.6 ps at SS. At the
+channel mouths each partition's scan ports lie at most one partition's
+width and the spine from its port edge.
 
 Top placement
 -------------
@@ -569,7 +580,7 @@ mean. The skid registers behind the dispatch and ingress clock gates
 a branch earlier, so ``top_port_balance.tcl`` clocks the early ones later:
 it walks the netlist from every data port to its registers, and hangs each
 group of early port registers of one leaf on a chain of whole buffers on
-that leaf's net, up to ``KNN_PORT_WINDOW`` (45 ps) below the latest port
+that leaf's net, up to ``KNN_PORT_WINDOW`` (35 ps) below the latest port
 register at SS. On run 013's tree database (placement estimates) it took the
 core_clk port registers from 85 over 50 ps at SS to none, with 32
 buffers::
@@ -582,6 +593,30 @@ The tree's leaves hold at most 16 sinks within 40 um
 ``CTS_ARGS``, which replaces the ``CTS_CLUSTER_*`` settings), as in the
 partition: the builder's default clusters left 9 clock pins over 60 ps at TT
 in run 013.
+
+Before the tree, ``top_cts_prepare.tcl`` moves each clock gate that lies
+more than ``KNN_GATE_REACH`` (20 um) from the centre of its registers to
+that centre; the legalization after the tree finds it a site. Global
+placement weighs a gate's one clock output like any other net and pulls the
+gate towards its enable logic: in run 016 ``u_ingress/u_head_gate`` stood
+248 um east of its ``head_point`` registers at the west edge, the gated
+branch ran that far, those port registers came 115.7 ps after the port
+registers' mean at SS, and the port balance delayed 316 others by 119
+buffers. 65 of the 82 gates lay over 20 um from their registers.
+
+The chain in front of a leaf delays more than the chain cell's own delay,
+because its last cell drives a large leaf buffer, so the balance can
+overshoot. After its two rounds the hook takes chain buffers out again,
+in two trim rounds, from every leaf that lies more than half a buffer after
+the target. In run 017 the balance left the leaves of the ingress and
+dispatch units' valid and ready registers 148 ps after the target, the port
+balance clocked 386 port registers 100 ps late to meet them, and hold
+repair met the buffer limit (RSZ-0060). On the same placement the trim took
+37 buffers out, and the port registers lay within 68.6 ps of their mean
+before the port balance and 22.5 ps after it::
+
+   Register clock delay, trim 1: latest leaf 1124.3 ps at SS before it, target 924.1 ps, 34 buffers removed
+   Port registers after balancing, slow: 393 registers, 958.4 to 994.6 ps, mean 972.1, worst 22.5 ps from the mean, 0 over 50 ps
 
 Before the balance, register leaves whose sinks spread over more than
 ``KNN_LEAF_SPAN`` (50 um) are split at their widest gaps, each part on a

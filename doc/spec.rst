@@ -424,6 +424,13 @@ handshake with a request in the ``hclk`` domain and an acknowledge in the
 5. The controller sees the request fall and drops the acknowledge. When the
    ``hclk`` side sees that, BIST_BUSY falls.
 
+Each partition's fail bits pass one flop in the spine (``g_fail_stage``)
+on their way to the controller, so that no bit crosses from a west
+partition to the east strip in one cycle. A partition's fail bits settle at
+least a cycle before its ``mbist_done`` rises, and the controller loads its
+copy two cycles after the last ``mbist_done``, so the stage adds no cycle to
+a run.
+
 The controller keeps its copy of the fail bits and the dropped count in flops
 without a reset. The dropped count is loaded when a run starts and the fail
 bits when it ends. They cross without a
