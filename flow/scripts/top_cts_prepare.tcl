@@ -45,23 +45,34 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "Clock gates: $gates upsized to $::env(KNN_CLOCK_GATE_CELL)"
 
 # Move each clock gate that lies more than KNN_GATE_REACH um from the
-# centre of the registers it clocks to that centre; the legalization after
-# the tree finds it a site. Global placement weighs the gate's clock
-# output like any other net: run 016 put u_ingress/u_head_gate 230 um east
-# of its head_point registers at the west edge, the gated branch ran that
-# far, those port registers came 115.7 ps after the port registers' mean
-# at SS, and the port balance then delayed 316 others by 119 buffers.
+# centre of the registers it clocks, to a third of the way from that centre
+# to the driver of its enable; the legalization after the tree finds it a
+# site. Global placement weighs the gate's clock output like any other net
+# and pulls the gate towards its enable logic: run 016 put
+# u_ingress/u_head_gate 248 um east of its head_point registers at the west
+# edge, beside the ingress unit's valid and ready registers that drive its
+# enable, so the gated branch ran that far, those port registers came
+# 115.7 ps after the port registers' mean at SS, and the port balance
+# # delayed 316 others by 119 buffers. Moved onto its registers (run 018,
+# stopped after the tree), the same gate's enable missed its clock gating
+# check by 382 ps before repair. Run 015's placement had it 60 um from its
+# registers and 170 um from its enable's driver, and met both.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {$::env(KNN_GATE_REACH) * $dbu}]
 set moved_gates 0
 set farthest 0.0
+proc knn_centre { inst } {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
 foreach inst [$block getInsts] {
   if { ![string match ICG* [[$inst getMaster] getName]] } {
     continue
   }
   set net [[$inst findITerm GCLK] getNet]
-  if { $net == "NULL" } {
+  set enable [[$inst findITerm ENA] getNet]
+  if { $net == "NULL" || $enable == "NULL" || [$enable getFirstOutput] == "NULL" } {
     continue
   }
   set count 0
@@ -71,30 +82,32 @@ foreach inst [$block getInsts] {
     if { [$sink getInst] == $inst } {
       continue
     }
-    set box [[$sink getInst] getBBox]
-    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    lassign [knn_centre [$sink getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
     incr count
   }
   if { $count == 0 } {
     continue
   }
-  set box [$inst getBBox]
-  set gate_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-  set gate_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  lassign [knn_centre $inst] gate_x gate_y
   set centre_x [expr {$sum_x / $count}]
   set centre_y [expr {$sum_y / $count}]
   set distance [expr {abs($centre_x - $gate_x) + abs($centre_y - $gate_y)}]
   if { $distance <= $reach } {
     continue
   }
+  lassign [knn_centre [[$enable getFirstOutput] getInst]] driver_x driver_y
+  set x [expr {$centre_x + ($driver_x - $centre_x) / 3.0}]
+  set y [expr {$centre_y + ($driver_y - $centre_y) / 3.0}]
   set farthest [expr {max($farthest, $distance / $dbu)}]
-  $inst setLocation [expr {round($centre_x - [$box getDX] / 2.0)}] [expr {round($centre_y - [$box getDY] / 2.0)}]
-  puts [format "Clock gate %s: %.1f um from its %d registers, moved to their centre (%.1f %.1f)" \
-    [$inst getName] [expr {$distance / $dbu}] $count [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]]
+  set box [$inst getBBox]
+  $inst setLocation [expr {round($x - [$box getDX] / 2.0)}] [expr {round($y - [$box getDY] / 2.0)}]
+  puts [format "Clock gate %s: %.1f um from its %d registers, moved to (%.1f %.1f), a third of the way to its enable's driver" \
+    [$inst getName] [expr {$distance / $dbu}] $count [expr {$x / $dbu}] [expr {$y / $dbu}]]
   incr moved_gates
 }
-puts [format "Clock gates: %d moved to their registers' centre, farthest %.1f um (reach %s um)" \
+puts [format "Clock gates: %d moved, farthest %.1f um from their registers' centre (reach %s um)" \
   $moved_gates $farthest $::env(KNN_GATE_REACH)]
 
 # Say how the partition pins meet their insertion delay
