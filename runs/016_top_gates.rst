@@ -86,3 +86,70 @@ on the same placement then gave::
 Leaves that stay after the target with no chain buffer to take out (1108.4
 ps) are gated ones; the port registers still come 48 ps after the
 register target on the mean.
+
+Run 018 (commit "Top tree: take delay buffers out of register leaves
+that overshoot the target...")
+-----------------------------------------------------------------------
+
+From global placement (the hold margin is a placement setting too), with
+the trim and the gates moved onto their registers. The trim and the port
+balance gave the figures above, and hold repair after the tree needed
+5,509 buffers (2,049 endpoints) and met hold (+2.01 ps). Setup, however,
+stood at -382.05 ps before repair and -251.81 ps after it (total -4,237.77 ps), on the two head gates'
+enables::
+
+   0* | ... | -382.048 | -70884.9 | -10452.0 | 470 | u_ingress/u_head_gate/u_icg/ENA
+   final | ... | -247.974 | -53467.3 | -4047.1 | 289 | u_dispatch/u_head_gate/u_icg/ENA
+
+Moved onto their registers at the west edge, the gates stood 230 um from
+the valid and ready registers that drive their enables. Run 015's
+placement had the ingress head gate 60 um from its registers and 170 um
+from its enable's driver, and met both its clock gating check and the
+port balance. The run was stopped in global routing, and a far gate now
+goes a third of the way from its registers' centre towards its enable's
+driver (``u_ingress/u_head_gate`` to x = 87.7 um).
+
+The partition, rebuilt by the committed flow
+--------------------------------------------
+
+The signed-off partition's stage stamps no longer matched the committed
+flow (``make views-part`` began to rerun its tree stage), so the partition
+was built again from its synthesis result with the committed flow, into a
+folder of its own (``make part-eco part-abstract
+PART_WORK=/var/cache/dimity-build/part_repro PART_CORES=8``), and
+``flow/scripts/views_compare.py`` compared its views with the committed
+ones. They differ::
+
+   views_compare: FAIL knn_part.lef: 1 differences
+     word 5407: 126.659 against 126.374
+   views_compare: FAIL knn_part_slow.lib: 123 differences
+     library(knn_part_slow)/cell(knn_part)/pin(core_clk)/timing()/cell_rise(scalar) values: 239.73396 against 252.22247
+   views_compare: FAIL knn_part_fast.lib: 126 differences
+   views_compare: FAIL knn_part_typical.lib: 125 differences
+
+The placed databases already differ (38,674 components in the signed-off
+``3_place.odb``, 38,694 in the rebuilt one). The signed-off partition was
+built while the scan stage's buffer trees and the SRAM clock buffers'
+names were still changing (its floorplan and placement stamps are older
+than the commit that brought ``buffer_tree.tcl`` and ``scan_stitch.tcl``
+in their committed form, and its tree stage older than the renaming of the
+SRAM clock buffers), so the committed views belong to a partition that the
+committed flow does not build. The rebuilt partition's own whole sign-off
+ran from a separate checkout whose ``build/flow/knn_part`` is that folder;
+its result is below.
+
+Its whole sign-off (``signoff run signoff/knn_part.toml -j 5``, no
+``--record``) passed every check of the layout and the design (27 in all:
+slack, clocks, electrical, corners, ir, drc, lvs, gatesim, mutants and the
+rest) and failed two:
+
+* ``rebuilt``: the checkout held only the four rebuilt LEF and Liberty
+  views, which differ from the committed ones as above;
+* ``record``: setup +3.57 ps at SS against the recorded +25.20 ps (hold
+  +10.87 ps against +8.61 ps, power 64.59 mW against 64.56 mW).
+
+So the committed flow builds a partition that meets its limits, but not the
+one whose views the top was built on. The top runs of this record still use
+the committed (signed-off) partition views. To close the gap, the rebuilt
+partition is to be signed off with ``--record``, its views committed, and
+the top built again on them.
