@@ -7,7 +7,9 @@ before any RTL was written. Rows DR12 to DR16 come from a second reading of
 the plan against the first RTL, and each was checked on the design by the test
 named in its row. Rows DR17 to DR25 come from the review of the trial netlist
 and from the first clock tree of the one-engine partition. Rows DR26 to DR37
-come from the review of the first full pass of both levels (run record 012).
+come from the review of the first full pass of both levels (run record 012),
+and rows DR38 to DR41 from the closure runs of the top (run records 014 and
+016).
 
 .. list-table::
    :header-rows: 1
@@ -203,3 +205,23 @@ come from the review of the first full pass of both levels (run record 012).
      - low
      - Whole runs of both levels with ``--record``.
      - Run record 013
+   * - DR38
+     - A partition's BIST fail bits reached the BIST controller in the east strip in one cycle: from ``u_part4`` at the west end, 0.64 ns of wire after a 0.50 ns clock to output, -60.66 ps at SS (run 015).
+     - medium
+     - The top retimes each partition's fail bits once in the spine (``g_fail_stage``). A partition's fail bits settle a cycle before its ``mbist_done`` rises and the controller loads them two cycles after the last one, so a run takes no more cycles.
+     - Bench ``bist`` (5,141 cycles, as before); run record 016, run 019: no path from ``mbist_fail`` misses at sign-off
+   * - DR39
+     - The scan ports lay in index order along the south edge, so a partition's scan outputs ran up to 650 um to their ports and missed their func budget by 105.63 ps (run 015).
+     - medium
+     - Each partition's scan ports sit at the mouth of the channel beside its column, and the top's own beside ``core_clk``.
+     - Run record 016, run 019: output setup met. Its hold from ``scan_in[37]`` into ``u_part7`` misses by 17.4 ps, open in ``signoff/pending``
+   * - DR40
+     - Global placement put clock gates up to 248 um from their registers, near the logic of their enables, and the register leaf balance overshot its target by up to 148 ps; either left port registers 100 ps or more after their mean, and the port balance then clocked hundreds of others late (runs 016 to 018).
+     - high
+     - Before the tree a gate farther than 20 um from its registers moves a third of the way from their centre towards its enable's driver, and the leaf balance takes chain buffers out where a leaf overshot.
+     - Run record 016, run 019: port registers within 21.1 ps of their mean on the tree stage's estimate; 65.9 ps after routing, open in ``signoff/pending``
+   * - DR41
+     - The committed partition flow does not rebuild the signed-off partition: the rebuilt views differ (clock insertion 252.2 ps against 239.7 ps at SS), since that partition was built while the scan stage's scripts and the SRAM clock buffers' names were still changing.
+     - high
+     - None yet. The rebuilt partition passes its whole sign-off but ``record`` and ``rebuilt``; it is to be recorded, its views committed and the top built again on them.
+     - Run record 016; open in ``signoff/pending``

@@ -57,7 +57,75 @@ and FF. The sign-off extracts its own parasitics for each corner again.
 
 .. begin handoff_figures views
 
-Not generated yet, because views/MANIFEST.csv does not exist.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - View
+     - Corners
+     - File
+     - Bytes
+     - SHA-256 (first 16)
+   * - ``knn_part``
+     - GDS
+     -
+     - ``build/flow/knn_part/eco/results/6_final.gds``
+     - 66,451,374
+     - ``3fd02762d067155c``
+   * - ``knn_part``
+     - routed netlist
+     -
+     - ``build/flow/knn_part/eco/results/6_final.v``
+     - 10,081,287
+     - ``519031cd1c5bfd55``
+   * - ``knn_part``
+     - SPEF
+     - SS TT FF
+     - ``build/flow/knn_part/eco/results/6_final.spef``
+     - 67,734,019
+     - ``2f015c7e3a67ad5d``
+   * - ``knn_part``
+     - final database
+     -
+     - ``build/flow/knn_part/eco/results/6_final.odb``
+     - 81,741,498
+     - ``cd7613e5f0a263af``
+   * - ``knn_part``
+     - DEF
+     -
+     - ``build/flow/knn_part/eco/results/6_final.def``
+     - 54,411,976
+     - ``bb1af06d7d2af437``
+   * - ``knn_top``
+     - GDS
+     -
+     - ``build/flow/knn_top/results/6_final.gds``
+     - 149,499,614
+     - ``ae0a5c62907b2b85``
+   * - ``knn_top``
+     - routed netlist
+     -
+     - ``build/flow/knn_top/results/6_final.v``
+     - 5,293,690
+     - ``c49a8f24976b8355``
+   * - ``knn_top``
+     - SPEF
+     - SS TT FF
+     - ``build/flow/knn_top/results/6_final.spef``
+     - 51,237,834
+     - ``ba95291e58469835``
+   * - ``knn_top``
+     - final database
+     -
+     - ``build/flow/knn_top/results/6_final.odb``
+     - 171,172,462
+     - ``ddce80b8f17e85a2``
+   * - ``knn_top``
+     - DEF
+     -
+     - ``build/flow/knn_top/results/6_final.def``
+     - 80,634,408
+     - ``0189e1be83f8e7a2``
 
 .. end handoff_figures views
 
@@ -156,7 +224,34 @@ The table gives the spread of each edge on the final database.
 
 .. begin handoff_figures pins
 
-Not generated yet, because views/knn_top_pins.csv does not exist.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Edge
+     - Signal pins
+     - Layer
+     - Pin centres (um)
+   * - ``knn_top``
+     - west
+     - 180
+     - M4
+     - 133.788 to 207.468 (y)
+   * - ``knn_top``
+     - south
+     - 173
+     - M5
+     - 192.108 to 842.412 (x)
+   * - ``knn_top``
+     - east
+     - 51
+     - M4
+     - 134.316 to 206.940 (y)
+   * - ``knn_part``
+     - south
+     - 241
+     - M5
+     - 6.396 to 181.884 (x)
 
 .. end handoff_figures pins
 
@@ -295,7 +390,34 @@ in a partition, measured from its M6 pins.
 
 .. begin handoff_figures drop
 
-Not generated yet, because build/signoff/knn_top/report.json does not exist.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Rail
+     - Drop (%)
+     - Limit (%)
+     - Worst point
+   * - ``knn_top``
+     - VDD
+     - 1.3074
+     - 2.2
+     - 9.15 mV at u_part0 (96.552, 274.137)
+   * - ``knn_top``
+     - VSS
+     - 1.2466
+     - 2.2
+     - 8.73 mV at u_part7 (698.904, 67.527)
+   * - ``knn_part``
+     - VDD
+     - 0.51529
+     - 0.8
+     - 3.61 mV at clknet_leaf_17_core_clk_regs_sram_cell (21.546, 86.13)
+   * - ``knn_part``
+     - VSS
+     - 0.68757
+     - 0.8
+     - 4.81 mV at clkbuf_leaf_5_core_clk_regs (27.972, 48.6)
 
 .. end handoff_figures drop
 
@@ -306,7 +428,41 @@ partition with the power of the partition's own run.
 
 .. begin handoff_figures power
 
-Not generated yet, because build/signoff/knn_top/report.json does not exist.
+.. list-table::
+   :header-rows: 1
+
+   * - Power (mW)
+     - knn_top
+     - knn_part
+   * - total
+     - 522.6
+     - 64.55
+   * - internal
+     - 4.26
+     - 31.24
+   * - switching
+     - 1.811
+     - 1.906
+   * - leakage
+     - 0.08636
+     - 1.41
+   * - clock
+     - 4.294
+     - 2.461
+   * - sequential
+     - 1.249
+     - 2.909
+   * - combinational
+     - 0.6145
+     - 0.9713
+   * - macro
+     - 516.4
+     - 58.21
+   * - workload length (ns)
+     - 2.256e+04
+     - 2.256e+04
+
+``knn_top``: 522.6 mW on the run test=workload, mode func, corner TT. ``knn_part``: 64.55 mW on the run test=workload, mode func, corner TT.
 
 .. end handoff_figures power
 
@@ -327,7 +483,57 @@ uncertainty in its mode files.
 
 .. begin handoff_figures clocks
 
-Not generated yet, because views/knn_top_slow.lib does not exist.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Port
+     - Modes
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Uncertainty setup / hold (ps)
+   * - ``knn_top``
+     - ``core_clk``
+     - ``core_clk``
+     - ``func``, ``mbist``
+     - 667.2 to 966.3
+     - 531.4 to 764.4
+     - 456.6 to 646.7
+     - 30 / 8
+   * - ``knn_top``
+     - ``hclk``
+     - ``hclk``
+     - ``func``, ``mbist``
+     - 162.6 to 186.1
+     - 124.3 to 140.9
+     - 102.4 to 115.4
+     - 75 / 8
+   * - ``knn_top``
+     - ``scan_clk``
+     - ``scan_clk``
+     - ``shift``
+     - 390.4 to 996.7
+     - 301.5 to 788.0
+     - 249.4 to 665.9
+     - 75 / 8
+   * - ``knn_part``
+     - ``core_clk``
+     - ``core_clk``
+     - ``func``, ``mbist``
+     - 239.7 to 344.6
+     - 177.0 to 263.6
+     - 140.8 to 218.1
+     - 30 / 8
+   * - ``knn_part``
+     - ``scan_clk``
+     - ``core_clk``
+     - ``shift``
+     - 239.7 to 344.6
+     - 177.0 to 263.6
+     - 140.8 to 218.1
+     - 75 / 8
 
 .. end handoff_figures clocks
 
@@ -437,7 +643,76 @@ lockup latches add no shift cycle.
 
 .. begin handoff_figures scan
 
-Not generated yet, because views/knn_top_scan_chains.txt does not exist.
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - Chain
+     - Domain
+     - Flops
+     - Lockup latches
+   * - 0
+     - ``knn_top`` chain 0
+     - ``core_clock``
+     - 892
+     - 9
+   * - 1
+     - ``knn_top`` chain 1
+     - ``core_clock``
+     - 892
+     - 15
+   * - 2
+     - ``knn_top`` chain 2
+     - ``core_clock``
+     - 892
+     - 24
+   * - 3
+     - ``knn_top`` chain 3
+     - ``core_clock``
+     - 892
+     - 18
+   * - 4
+     - ``knn_top`` chain 4
+     - ``core_clock``
+     - 892
+     - 17
+   * - 5
+     - ``knn_top`` chain 5
+     - ``core_clock``
+     - 892
+     - 11
+   * - 6
+     - ``knn_top`` chain 6
+     - ``core_clock``
+     - 891
+     - 13
+   * - 7
+     - ``knn_top`` chain 7
+     - ``bus_clock``
+     - 124
+     - 1
+   * - 8, 12, 16, 20, 24, 28, 32, 36
+     - ``knn_part`` chain 0
+     - ``core_clk``
+     - 1,095
+     - 21
+   * - 9, 13, 17, 21, 25, 29, 33, 37
+     - ``knn_part`` chain 1
+     - ``core_clk``
+     - 1,095
+     - 0
+   * - 10, 14, 18, 22, 26, 30, 34, 38
+     - ``knn_part`` chain 2
+     - ``core_clk``
+     - 1,094
+     - 8
+   * - 11, 15, 19, 23, 27, 31, 35, 39
+     - ``knn_part`` chain 3
+     - ``core_clk``
+     - 1,094
+     - 13
+
+The longest chain has 1,095 flops, so a full load takes 1,095 shift cycles. The partition chains are linked through 32 top port pairs.
 
 .. end handoff_figures scan
 
@@ -491,7 +766,29 @@ fail pin, and whether all three traces of ``make bist-map`` passed for it.
 
 .. begin handoff_figures bist
 
-Not generated yet, because views/knn_bist_map.csv does not exist.
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Address
+     - Bits
+     - Macros
+     - Traced in the netlists
+   * - FAIL0
+     - 0x020
+     - 31:0
+     - 0 to 31
+     - 32 of 32
+   * - FAIL1
+     - 0x024
+     - 31:0
+     - 32 to 63
+     - 32 of 32
+   * - FAIL2
+     - 0x028
+     - 15:0
+     - 64 to 79
+     - 16 of 16
 
 .. end handoff_figures bist
 
@@ -523,20 +820,183 @@ What was checked
      - ``make views-check``
      - ``build/views``
 
-The whole sign-off of both levels, the checks across levels and the scan
-shift simulation last ran together in the run record *First full pass of
-both levels*, on the databases before the current rebuild. The tables below
-are generated from the two sign-off reports of the current databases.
+The tables below are generated (``make handoff-figures``) from the two
+sign-off reports in build/signoff: the partition's whole run that gave
+SIGNOFF PASS (run record 013) and the top's whole run on run 019 (run
+record 016, SIGNOFF FAIL on ``levels``, open on slack, clocks, electrical
+and rebuilt). Neither is a release run; release 1.0 has not been made.
 
 .. begin handoff_figures checks
 
-Not generated yet, because build/signoff/knn_top/report.json does not exist.
+Verdicts: ``knn_top`` FAIL, ``knn_part`` PASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - knn_top
+     - knn_part
+   * - lock
+     - pass, 2 of 2 items
+     - pass, 2 of 2 items
+   * - design
+     - pass, 14 of 14 items
+     - pass, 14 of 14 items
+   * - bench
+     - pass, 17 of 17 items
+     - pass, 15 of 15 items
+   * - coverage
+     - pass, 3 of 3 items
+     - pass, 3 of 3 items
+   * - mutants
+     - pass, 2 of 2 items
+     - pass, 2 of 2 items
+   * - gatesim
+     - pass, 24 of 24 items
+     - pass, 24 of 24 items
+   * - size
+     - pass, 2 of 2 items
+     - pass, 2 of 2 items
+   * - equiv
+     - pass, 6 of 6 items
+     - pass, 6 of 6 items
+   * - rtl
+     - pass, 6 of 6 items
+     - pass, 6 of 6 items
+   * - structure
+     - pass, 7 of 7 items
+     - pass, 7 of 7 items
+   * - crossings
+     - pass, 10 of 10 items
+     - pass, 4 of 4 items
+   * - frozen
+     - n/a
+     - n/a
+   * - placement
+     - pass, 4 of 4 items
+     - pass, 4 of 4 items
+   * - macros
+     - pass, 7 of 7 items
+     - pass, 7 of 7 items
+   * - grid
+     - pass, 7 of 7 items
+     - pass, 7 of 7 items
+   * - routing
+     - pass, 6 of 6 items
+     - pass, 6 of 6 items
+   * - antenna
+     - n/a
+     - n/a
+   * - power
+     - pass, 4 of 4 items
+     - pass, 3 of 3 items
+   * - ir
+     - pass, 2 of 2 items
+     - pass, 2 of 2 items
+   * - drc
+     - pass, 3 of 3 items
+     - pass, 3 of 3 items
+   * - lvs
+     - pass, 7 of 7 items
+     - pass, 7 of 7 items
+   * - corners
+     - pass, 14 of 14 items
+     - pass, 14 of 14 items
+   * - parasitics
+     - pass, 3 of 3 items
+     - pass, 3 of 3 items
+   * - slack
+     - open, 34 of 45 items
+     - pass, 54 of 54 items
+   * - clocks
+     - open, 19 of 21 items
+     - pass, 15 of 15 items
+   * - electrical
+     - open, 10 of 19 items
+     - pass, 19 of 19 items
+   * - sdc
+     - pass, 31 of 31 items
+     - pass, 29 of 29 items
+   * - constrained
+     - pass, 26 of 26 items
+     - pass, 26 of 26 items
+   * - exceptions
+     - pass, 3 of 3 items
+     - pass, 3 of 3 items
+   * - rebuilt
+     - open, 0 of 1 items
+     - n/a
+   * - levels
+     - fail, 0 of 1 items
+     - n/a
+   * - goals
+     - pass, 6 of 6 items
+     - pass, 2 of 2 items
+   * - faults
+     - n/a
+     - n/a
+   * - record
+     - n/a
+     - n/a
 
 .. end handoff_figures checks
 
 .. begin handoff_figures release
 
-Not generated yet, because build/signoff/knn_top/report.json does not exist.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - knn_top
+     - knn_part
+   * - Worst setup slack (ns)
+     - -0.102
+     - 0.0252
+   * - Worst hold slack (ns)
+     - -0.01737
+     - 0.008606
+   * - Clock skew, own registers (ns)
+     - 0.3738
+     - 0.1158
+   * - Port register skew (ns)
+     - 0.1672
+     - 0.02869
+   * - Clock slew at TT (ps)
+     - 55.05
+     - 46.78
+   * - Die area (um2)
+     - 2.887e+05
+     - 2.406e+04
+   * - Utilization (%)
+     - 69.76
+     - 54.66
+   * - Cells at synthesis
+     - 20808
+     - 36516
+   * - Signal wire (um)
+     - 5.835e+05
+     - 2.637e+05
+   * - Router violations
+     - 0
+     - 0
+   * - DRC violations
+     - 0
+     - 0
+   * - Power on the workload (mW)
+     - 522.6
+     - 64.55
+   * - Static drop, worst rail (%)
+     - 1.307
+     - 0.6876
+   * - Sustained rate (M queries/s)
+     - 138.4
+     - 138.4
+   * - Latency (cycles)
+     - 71
+     - 71
+   * - BIST, START to DONE (cycles)
+     - 5141
+     - 5141
 
 .. end handoff_figures release
 

@@ -153,3 +153,161 @@ one whose views the top was built on. The top runs of this record still use
 the committed (signed-off) partition views. To close the gap, the rebuilt
 partition is to be signed off with ``--record``, its views committed, and
 the top built again on them.
+
+Run 019 (commit "Top tree: move a far clock gate a third of the way...")
+-----------------------------------------------------------------------
+
+From the tree stage on run 018's placement, to GDS: tree 13.4 minutes,
+global route 3.9, detailed route 88.6 (0 violations after the fifth pass),
+final report 11.6. The gates moved as planned (``u_ingress/u_head_gate`` to
+x = 87.7 um) and the trim took 28 buffers out::
+
+   Register clock delay, trim 1: latest leaf 1085.2 ps at SS before it, target 902.3 ps, 25 buffers removed
+   Port registers before balancing, slow: 393 registers, 884.5 to 942.6 ps, mean 900.5, worst 42.0 ps from the mean, 0 over 50 ps
+   Port registers after balancing, slow: 393 registers, 906.3 to 942.6 ps, mean 927.4, worst 21.1 ps from the mean, 0 over 50 ps
+
+After the tree's repair setup stood at -117.33 ps (run 015: -125.16) with
+the head gates' enables still the worst, and hold at -2.94 ps after 5,361
+hold buffers; after global routing's repair setup stood at -60.01 ps, on
+the fail stage's scan inputs (7 endpoints), and hold at +10.00 ps.
+
+The sign-off's timing checks (``signoff run signoff/knn_top.toml --only
+slack,clocks,electrical -j 6``, PARTIAL), against run 015 and run 014:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 014 (recorded)
+     - Run 015
+     - Run 019
+   * - setup, func and mbist, SS
+     - -46.04 ps, 6 (``mbist_fail``)
+     - -60.66 ps, 4 (``mbist_fail``)
+     - -102.0 ps, 3 (lockup latch to the fail stage's ``SI``)
+   * - output setup, SS
+     - -38.39 ps, 2 (``scan_out``)
+     - -105.63 ps, 3 (``scan_out``)
+     - met
+   * - hold, func and mbist
+     - +2.32 ps at FF
+     - -0.21 ps at FF
+     - -17.4 ps at SS (``scan_in[37]`` into ``u_part7/scan_in[1]``), -0.7 ps at FF
+   * - hold, shift
+     - -11.71 ps at SS (reset synchronizer)
+     - -6.95 ps at FF (``qry_data``)
+     - -17.4 ps at SS (30, Gray count into the bus synchronizer's ``SI``), -15.6 ps at FF (6, ``core_rst_n``)
+   * - port skew at SS
+     - 47.25 ps, met
+     - 56.65 ps, 2 of 406
+     - 65.9 ps, 49 of 406 (``u_dispatch/g_queue[1].count[2]``)
+   * - clock slew at TT
+     - 90.75 ps, 26 pins
+     - met
+     - met
+   * - data slew over 320 ps at SS
+     - 38 pins, 404 ps
+     - 4 pins, 380 ps
+     - 8 pins, 435 ps (``wire13892/A``)
+
+The fail stage and the scan ports at the channels removed both classes of
+path that they were for: no path from a partition's ``mbist_fail`` and no
+scan output misses now. What misses instead:
+
+* The fail stage's 80 flops stand along the spine between the partitions
+  and the east strip, and the chains reach them through lockup latches.
+  The latch opens half a cycle late, and sign-off times the ``SI`` pins at
+  1 GHz in func and mbist too, since the flop's Liberty gives ``SI``
+  checks with no condition on ``SE`` besides those on ``D * SE``: -102.0 ps from ``scan_lockup_2_163`` into
+  ``g_fail_stage[7].fail_q[0]/SI``. The flow's repair saw it (-60.01 ps
+  after global routing) but could not mend a half-cycle path of that
+  length. A chain order that keeps those hops short, or lockup latches
+  only where the chain changes clock branch, is the next step.
+* ``scan_in[37]`` now enters beside ``u_part7``, and its wire is too short
+  for the partition's hold at its ``scan_in`` pin against the func mode's
+  0 ps minimum budget: -17.4 ps at SS. The flow's hold repair, with its 10
+  ps margin on placement and global-route estimates, left it.
+* Port skew grew from 21.1 ps on the tree stage's estimate to 65.9 ps
+  after routing, on 49 registers of the dispatch queues; the trimmed and
+  moved leaves are the first suspects.
+
+Run 019 is not better than run 014 in every class: it closes output setup
+and clock slew, and loses port skew, hold and data slew.
+
+Whole sign-off of run 019 and the checks across levels
+------------------------------------------------------
+
+``signoff run signoff/knn_top.toml -j 10 --record`` on run 019's routed
+database (build/signoff/knn_top), with the views written beside it during
+the run (``make views-top``, then again into build/views): **SIGNOFF
+FAIL**, 25 checks pass (structure, crossings, equiv, gatesim, mutants,
+coverage, DRC in 3,458 s, LVS, routing, grid, drop, power, goals and the
+rest). ``levels`` fails: the partition's recorded run (SIGNOFF PASS) says
+``changed since: rtl/knn_top.v``, since the partition's design description
+lists the top's RTL as well, and the fail stage changed it. Open: slack,
+clocks, electrical (figures as in the table above) and ``rebuilt`` (its
+views were written after the check ran; ``views_compare.py`` then found
+the 10 top views in views/ and build/views equal, both written from this
+run's database). Drop 1.31% on VDD at ``u_part0`` and 1.25% on VSS at
+``u_part7`` against 2.2% (with the partition's, 1.82% and 1.93% against
+3%); power 522.6 mW on the workload; clock slew 55.05 ps at TT. The run
+wrote run 019's figures into runs/signoff.csv (setup -0.102 ns, hold
+-0.0174 ns, 522.59 mW, 583,492 um of wire).
+
+Flat timing (``make signoff-checks``, both levels' sign-off parasitics,
+``build/checks/flat``), worst slack by class in ps, run 014 then run 019:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - partition to top
+     - top to partition
+     - top
+     - partition
+   * - func SS setup
+     - -56.98 / +73.63
+     - +10.30 / +39.29
+     - -73.80 / -136.15 (128)
+     - +25.22
+   * - func FF hold
+     - +17.55
+     - +7.20
+     - pass / -0.71 (1)
+     - +14.22 (registers), +12.29 (SRAM)
+   * - shift SS hold
+     - +139.86
+     - +63.35
+     - -11.10 / -17.36 (29)
+     -
+   * - shift FF hold
+     - +48.55
+     - +25.30
+     - -15.69 / -23.77
+     -
+
+Where a cell gives one figure it is run 019's; run record 014 kept only
+the classes that missed and the hold classes' verdict. The fail stage took
+the partition-to-top class from -56.98 ps to +73.63
+ps. The top class's worst path in flat timing is ``qry_valid`` into the
+dispatch unit's head gate (-136.15 ps): the flat sessions count port
+budgets from the mean of both levels' registers, later than the top's own,
+and the gate's clock gating check is the tightest path from that port.
+SLVT share of both levels 19.35% (limit 35%); the BIST map traces every
+macro to its own fail bit through the new stage (80 of 80).
+
+On the sign-off netlists: the scan shift simulation passes (40 chains,
+41,391 flops: the 80 fail stage flops more than run 014), and the
+gate-level BIST over AHB-Lite passes clean and in all ten fault runs at
+5,141 cycles each, and rejects the copy with two fail bits swapped
+(``make signoff-bist``).
+
+What was not run
+----------------
+
+* The partition's whole sign-off was not repeated after the top's RTL
+  change, so the top's ``levels`` check fails.
+* No ECO stage ran on run 019, and no release run was made.
+* ``make signoff`` has not run end to end from a clean checkout; by the
+  partition result above, it would rebuild a partition other than the
+  signed-off one.

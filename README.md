@@ -25,25 +25,35 @@ build with `ENGINES` = 2 gives the requirements' 250 M queries/s with
 sixteen engines, and its bench runs in CI too.
 
 `knn_part` is **signed off**: its whole `signoff run --record` in `func`,
-`mbist` and `shift` at every corner gives SIGNOFF PASS (runs/013). The top
-has been built again on the signed-off partition's views with its
-repeaters kept (runs/014) and run through the whole sign-off, and is **not
-signed off**: SIGNOFF OPEN, 26 checks pass (structure, crossings, static
-drop, power, routing, DRC, LVS, port skew and the rest), and it misses
-setup by 46 ps on six spine endpoints, output setup by 38 ps on two scan
-ports, shift hold by 11.7 ps on the reset synchronizer, clock slew on 26
-pins of wide leaves and data slew on 38 pins. Flat timing across both
-levels misses setup at SS and shift hold. Every miss stands in
-`signoff/pending` with its figure. The flow as committed is that of run
-015 (runs/014, same record), which adds the wide-leaf split, the
-synchronizer delay and the setup and slew margins; only its timing checks
-have run (clock slew met, 4 slew pins, setup -60.66 ps, output setup
--105.63 ps), so the figures in the table below and in runs/signoff.csv are
-run 014's, and `make signoff` on this commit rebuilds run 015.
+`mbist` and `shift` at every corner gives SIGNOFF PASS (runs/013). The
+committed partition flow, however, no longer rebuilds that partition: a
+rebuild gives views that differ (clock insertion 252.2 ps against 239.7 ps
+at SS) and, in its own whole sign-off, passes every check of the layout and
+the design but `record` and `rebuilt` (runs/016, DR41). The committed views
+and every top run are those of the signed-off partition.
 
-**RTL freeze** is declared as of commit 63ffd0b's RTL, which these runs
-left unchanged: from now on an RTL change needs a reason from a report, a
-review or a failing test. The outlines at freeze are:
+The top is **not signed off**. Its latest build, run 019 (runs/016), is the
+committed flow's: the BIST fail bits are retimed in the spine, each
+partition's scan ports sit at its channel, far clock gates move towards
+their registers and the leaf balance trims its overshoot. Its whole
+sign-off (`--record`, runs/signoff.csv) is SIGNOFF FAIL, on `levels`
+alone: the partition's recorded run predates the top's RTL change, which
+the partition's design description lists, and is to be repeated. Open
+beside it: setup misses by
+102.0 ps on three scan paths into the fail stage (lockup latch to `SI`),
+hold by 17.4 ps from `scan_in[37]` into `u_part7` and by 17.4 ps in shift
+(30 endpoints), port skew by 15.9 ps (49 of 406 registers over), and 8
+pins exceed the data slew limit; output setup and clock slew, which run
+014 missed, are met. Run 014 (runs/014) missed setup by 46 ps, output
+setup by 38 ps, shift hold by 11.7 ps, clock slew on 26 pins and data
+slew on 38 pins, and met port skew. Flat timing across both levels misses
+setup at SS and hold at FF by 0.71 ps. Every miss stands in
+`signoff/pending` with its figure.
+
+**RTL freeze** is declared as of commit 63ffd0b's RTL. Since then one
+change has a report as its reason: the top's spine stage for the BIST fail
+bits (commit 66d51f1, run 015's setup miss of 60.66 ps on them, DR38),
+which adds no cycle to a BIST run. The outlines at freeze are:
 
 | Level | Die (um) | Die (um2) | Core (um) | Core (um2) |
 |---|---|---|---|---|
@@ -75,16 +85,16 @@ review or a failing test. The outlines at freeze are:
 | `knn_part` SRAM read path | read register behind buffers only, shared by BIST | 640 of 640 bits | runs/013, `make read-path-part` |
 | `knn_part` gate-level BIST, clean and one stuck bit per macro | each faulty macro's bit alone, 30,000 cycles | 11 runs pass, 5,125 cycles | runs/013, `make bist-gate-part` |
 | `knn_top` outline | about 2.5:1 | die 845.856 x 341.280 um, core 841.536 x 336.960 um | runs/011 |
-| `knn_top` layout | routed, signed off | routed with 0 violations on M2 to M7, GDS written; sign-off setup -46.04 ps at SS (6 endpoints), output setup -38.39 ps (2 ports), hold passes in func and mbist (+2.32 ps at FF), shift hold -11.71 ps at SS (2 endpoints), port skew 47.25 ps (limit 50), clock slew 90.75 ps at TT (26 pins), data slew up to 404 ps (38 pins); structure, crossings, DRC, LVS, routing, gatesim, mutants pass; 521.8 mW; SIGNOFF OPEN (slack, clocks, electrical) | runs/014, signoff/pending |
-| `knn_top` static IR drop | at most 2.2% | 1.31% VDD, 1.25% VSS; with the partition's 0.515% and 0.688%, 1.82% and 1.93% against 3%, at the points under 16 um bumps | runs/014 |
+| `knn_top` layout | routed, signed off | run 019: routed with 0 violations on M2 to M7, GDS written; sign-off setup -102.0 ps at SS (3 endpoints, lockup latches into the fail stage's `SI`), output setup met, hold -17.4 ps at SS in func and mbist (`scan_in[37]` into `u_part7`) and -0.71 ps at FF, shift hold -17.4 ps at SS (30) and -15.6 ps at FF (6), port skew 65.9 ps (49 of 406 over 50), clock slew met, data slew up to 435 ps (8 pins); structure, crossings, DRC, LVS, routing, drop, power, gatesim, mutants and 16 more pass (25); 522.6 mW; SIGNOFF FAIL (levels: the partition's recorded run predates the top RTL change, which its design description lists; open: slack, clocks, electrical, rebuilt). Run 014: setup -46.04 ps, output setup -38.39 ps, port skew 47.25 ps, clock slew 90.75 ps (26 pins), 38 slew pins | runs/016, runs/014, signoff/pending |
+| `knn_top` static IR drop | at most 2.2% | run 019: 1.31% VDD, 1.25% VSS; with the partition's 0.515% and 0.688%, 1.82% and 1.93% against 3%, at the points under 16 um bumps | runs/016 |
 | Four-state reset simulation | no unknown control output | pass | `make reset-check` |
-| Flat timing across both levels, sign-off parasitics | 0 ps | setup at SS -56.98 ps partition to top (7), -73.80 ps top (6, an input path: the flat sessions count budgets from both levels' mean); shift hold -11.10 ps at SS, -15.69 ps at FF (top); func and mbist hold pass | runs/014 |
-| Partition's worst hold at FF in flat timing | 0 ps | +12.31 ps (SRAM paths), +14.22 ps (registers) | runs/014 |
-| Partitions' mean insertion minus the top's, SS | | +62.76 ps (+11.22 ps at FF); top registers' mean 863.62 ps | runs/014 |
-| SLVT share of both levels | at most 35% | 19.18% | runs/014 |
-| Macro-to-BIST map | each macro on its fail bit | 80 of 80 | runs/014 |
-| Scan shift simulation, routed | every chain | 40 chains, 41,311 flops, pass | runs/014 |
-| Gate-level BIST of the routed top over AHB-Lite | each faulty macro's bit alone, 30,000 cycles | clean and 10 fault runs pass, 5,141 cycles; swapped-bit copy rejected | runs/014, `make signoff-bist` |
+| Flat timing across both levels, sign-off parasitics | 0 ps | run 019: setup at SS partition to top +73.63 ps, top to partition +39.29 ps, top -136.15 ps (128, `qry_valid` into the dispatch head gate: the flat sessions count budgets from both levels' mean); hold at FF top -0.71 ps (1); shift hold top -17.36 ps at SS, -23.77 ps at FF. Run 014: partition to top -56.98 ps | runs/016 |
+| Partition's worst hold at FF in flat timing | 0 ps | +12.29 ps (SRAM paths), +14.23 ps (registers) | runs/016 |
+| Partitions' mean insertion minus the top's, SS | | +82.40 ps (+15.54 ps at FF); run 014: +62.76 ps | runs/016 |
+| SLVT share of both levels | at most 35% | 19.35% | runs/016 |
+| Macro-to-BIST map | each macro on its fail bit | 80 of 80, through the fail stage | runs/016 |
+| Scan shift simulation, routed | every chain | 40 chains, 41,391 flops, pass | runs/016 |
+| Gate-level BIST of the routed top over AHB-Lite | each faulty macro's bit alone, 30,000 cycles | clean and 10 fault runs pass, 5,141 cycles; swapped-bit copy rejected | runs/016, `make signoff-bist` |
 
 The partition figures are from the whole `signoff run signoff/knn_part.toml
 --record` on the fourth routed partition, which gave SIGNOFF PASS and
@@ -119,8 +129,8 @@ Only `SIGNOFF PASS` from a full `signoff run` counts as signed off.
                        # simulations, the reset simulation and the checks across levels
 
 CI runs `.ci/run`, which installs what is missing and calls `make ci`. On a
-clean clone of commit ac0384e with an empty home it passed in 33 minutes on
-15 cores shared with the top's sign-off. Build outputs go to `build/`, which may be a link to a
+clean clone of commit adf4578 with an empty home it passed in 37 minutes on
+15 cores shared with the top's detailed routing. Build outputs go to `build/`, which may be a link to a
 scratch disk. `make signoff` takes hours and runs outside CI.
 
 ## Layout of the repository
