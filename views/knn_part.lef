@@ -1999,29 +1999,29 @@ MACRO knn_part
   END VDD
   OBS
     LAYER LVTN ;
-     RECT  2.16 0 186.624 126.659 ;
+     RECT  2.16 0 186.624 126.374 ;
     LAYER LVTP ;
-     RECT  2.16 0 186.624 126.659 ;
+     RECT  2.16 0 186.624 126.374 ;
     LAYER RVTN ;
-     RECT  2.16 0 186.624 126.659 ;
+     RECT  2.16 0 186.624 126.374 ;
     LAYER RVTP ;
-     RECT  2.16 0 186.624 126.659 ;
+     RECT  2.16 0 186.624 126.374 ;
     LAYER SLVTN ;
-     RECT  2.16 0 186.624 126.659 ;
+     RECT  2.16 0 186.624 126.374 ;
     LAYER SLVTP ;
-     RECT  2.16 0 186.624 126.659 ;
+     RECT  2.16 0 186.624 126.374 ;
     LAYER M1 ;
-     RECT  2.16 0 186.624 126.659 ;
+     RECT  2.16 0 186.624 126.374 ;
     LAYER M2 ;
-     RECT  2.16 0 186.624 126.659 ;
+     RECT  2.16 0 186.624 126.374 ;
     LAYER M3 ;
-     RECT  2.16 0 186.624 126.659 ;
+     RECT  2.16 0 186.624 126.374 ;
     LAYER M4 ;
-     RECT  2.16 0 186.624 126.659 ;
+     RECT  2.16 0 186.624 126.374 ;
     LAYER M5 ;
-     RECT  2.16 0 186.624 126.659 ;
+     RECT  2.16 0 186.624 126.374 ;
     LAYER M6 ;
-     RECT  2.16 0 186.624 126.659 ;
+     RECT  2.16 0 186.624 126.374 ;
   END
 END knn_part
 END LIBRARY
