@@ -133,6 +133,14 @@ export KNN_PORT_WINDOW = 35
 # KNN_LEAF_SPAN: register leaves wider than this are split, each part on a
 # copy of the leaf's buffer (top_cts_repair.tcl).
 export KNN_LEAF_SPAN = 50
+# KNN_LOCKUP_BYPASS: after the tree, a lockup latch whose flop is clocked
+# at least this many ps after the flop that it feeds, at SS and FF, is
+# taken out (top_cts_repair.tcl): there the next flop's hold is met without
+# it, and the latch's half cycle missed setup (run 019, -102 ps at SS).
+# On run 019's placement the tree stage's estimate put 8 of 108 latches
+# over 50 ps at both corners, scan_lockup_2_163 at 184.8 ps (SS) and
+# 97.9 ps (FF).
+export KNN_LOCKUP_BYPASS = 50
 # KNN_SYNC_FIRST_DELAY buffers ahead of the core reset synchronizer's first
 # stage, for the hold of core_rst_n in shift mode (top_cts_repair.tcl).
 export KNN_SYNC_FIRST_DELAY = 3

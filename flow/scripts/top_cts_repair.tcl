@@ -564,6 +564,116 @@ proc knn_delay_sync_first { } {
   puts "Synchronizer: $::env(KNN_SYNC_FIRST_DELAY) x $::env(KNN_SYNC_FIRST_CELL) ahead of [$stage getName] ([llength $loads] pins)"
 }
 
+# Take out each lockup latch whose flop is clocked at least
+# KNN_LOCKUP_BYPASS ps after the flop that the latch feeds, at SS and at FF.
+# The stitcher puts a latch wherever the chain changes branch, before the
+# tree exists. The latch passes its data while its clock is low, so the hop
+# from the latch to the next flop's SI has half a cycle, from a clock edge
+# that comes late where the latch's flop is on a delayed leaf: in run 019
+# scan_lockup_2_163's clock fell 458 ps after the rising clock of the flop
+# it fed (g_fail_stage[7].fail_q[0]), and the hop missed setup at SS in
+# func by 102 ps, since the flop's Liberty checks SI whatever SE is. Where
+# the next flop is clocked first, its hold is met without the latch, so
+# the latch's input net takes over the latch's loads. The scan map is
+# written again from the stitcher's copy without the latches taken out.
+proc knn_scan_receiver { net depth } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [[$iterm getMTerm] getName] == "SI" } {
+      return $inst
+    }
+    if { $depth < 4 && [string match BUF* [[$inst getMaster] getName]] } {
+      set next [knn_scan_receiver [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+      if { $next != "" } {
+        return $next
+      }
+    }
+  }
+  return ""
+}
+
+proc knn_bypass_lockups { } {
+  set block [ord::get_db_block]
+  set limit $::env(KNN_LOCKUP_BYPASS)
+  set bypassed {}
+  set kept 0
+  foreach latch [$block getInsts] {
+    set name [$latch getName]
+    if { ![string match scan_lockup_* $name] } {
+      continue
+    }
+    set out_net [[$latch findITerm Q] getNet]
+    set receiver [knn_scan_receiver $out_net 0]
+    if { $receiver == "" } {
+      utl::error FLW 181 "Lockup latch $name feeds no SI pin."
+    }
+    set early {}
+    foreach corner {slow fast} {
+      foreach clock {core_clk hclk} {
+        set source [knn_clock_arrival [get_pins $name/CLK] $clock $corner]
+        set target [knn_clock_arrival [get_pins [$receiver getName]/CLK] $clock $corner]
+        if { $source != {} && $target != {} } {
+          lappend early [expr {$source - $target}]
+          break
+        }
+      }
+    }
+    if { [llength $early] != 2 } {
+      utl::error FLW 182 "No clock arrival at $name or [$receiver getName]."
+    }
+    if { [tcl::mathfunc::min {*}$early] < $limit } {
+      incr kept
+      puts [format "Lockup %s kept: %s clocked %.1f ps (SS) and %.1f ps (FF) before it" \
+        $name [$receiver getName] {*}$early]
+      continue
+    }
+    set in_net [[$latch findITerm D] getNet]
+    foreach iterm [$out_net getITerms] {
+      if { [$iterm getInst] != $latch } {
+        $iterm disconnect
+        $iterm connect $in_net
+      }
+    }
+    odb::dbInst_destroy $latch
+    odb::dbNet_destroy $out_net
+    lappend bypassed $name
+    puts [format "Lockup %s taken out: %s clocked %.1f ps (SS) and %.1f ps (FF) before it" \
+      $name [$receiver getName] {*}$early]
+  }
+  puts "Lockup latches: [llength $bypassed] taken out, $kept kept"
+
+  # The scan map without the latches taken out, and each chain's count
+  set placed [open $::env(RESULTS_DIR)/scan_chains_placed.txt]
+  set lines [split [string trimright [read $placed] "\n"] "\n"]
+  close $placed
+  set removed [dict create]
+  foreach line $lines {
+    if { [lindex $line 0] == "lockup" && [lsearch -exact $bypassed [lindex $line 3]] >= 0 } {
+      dict incr removed [lindex $line 1]
+    }
+  }
+  set map [open $::env(RESULTS_DIR)/scan_chains.txt w]
+  foreach line $lines {
+    set kind [lindex $line 0]
+    if { $kind == "lockup" && [lsearch -exact $bypassed [lindex $line 3]] >= 0 } {
+      continue
+    }
+    if { $kind == "chain" && [dict exists $removed [lindex $line 1]] } {
+      set fields [split $line " "]
+      set line [join [lreplace $fields 7 7 [expr {[lindex $fields 7] - [dict get $removed [lindex $fields 1]]}]] " "]
+    }
+    puts $map $line
+    if { [string match "# Scan chains of*" $line] } {
+      puts $map "# Lockup latches taken out after the tree by flow/scripts/top_cts_repair.tcl: [llength $bypassed]"
+    }
+  }
+  close $map
+  estimate_parasitics -placement
+}
+
 if { $::env(KNN_LEAF_SPAN) > 0 } {
   knn_split_wide_leaves
 }
@@ -591,6 +701,10 @@ if { $::env(KNN_PART_INSERTION) == "chain" } {
   knn_report_balance "after the tree"
   knn_balance_partitions
   knn_report_balance "after the partitions' delay"
+}
+
+if { $::env(KNN_LOCKUP_BYPASS) > 0 } {
+  knn_bypass_lockups
 }
 
 # Report the tree before repair

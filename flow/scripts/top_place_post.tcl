@@ -34,3 +34,6 @@ foreach group [$block getGroups] {
 # Stitch the top's own scan chains by placement
 source [file join [file dirname [info script]] scan_stitch.tcl]
 global_connect
+# Keep the stitched map: the tree stage writes scan_chains.txt again from
+# it, without the lockup latches that it takes out
+file copy -force $::env(RESULTS_DIR)/scan_chains.txt $::env(RESULTS_DIR)/scan_chains_placed.txt
