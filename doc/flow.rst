@@ -262,6 +262,26 @@ area. Stitching adds no flop. The clock tree later moves each latch to a
 leaf net of its own, still on the branch it leaves, and the check compares
 branches for that reason.
 
+At the top, the placement hook then moves each latch onto the scan input
+that it feeds (``top_place_post.tcl``), so that a long hop comes before the
+latch, with a whole cycle, and not after it, with half of one: in run 020's
+first tree stage a hop of eight repeaters after ``scan_lockup_2_103``
+missed setup in func by 165 ps on the estimate. The latch keeps the clock
+net of the flop that drives it. The tree stage's hook takes a latch out again where the flop
+that drives it is clocked at least ``KNN_LOCKUP_BYPASS`` (50 ps) after the
+flop that it feeds, at SS and at FF alike, by the clock arrivals of the
+placed tree: the next flop's hold is then met without the latch, while the
+latch, which passes its data from the falling edge of a late clock, leaves
+its hop half a cycle less the skew. In run 019 such a hop, from
+``scan_lockup_2_163`` into ``g_fail_stage[7].fail_q[0]``, missed setup in
+func at SS by 102 ps, since the flop's Liberty checks SI whatever SE is. The
+walk from a latch to its flop follows up to 40 buffers, since placement
+puts repeaters on a long hop; a latch that feeds no SI pin of the top
+(a partition's scan input) stays. The
+hook writes ``scan_chains.txt`` again from the stitcher's copy
+(``scan_chains_placed.txt``) without the latches that it took out; in
+run 020 it took out 1 of 106.
+
 Synchronizer stages
 ~~~~~~~~~~~~~~~~~~~
 

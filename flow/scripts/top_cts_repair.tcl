@@ -574,7 +574,8 @@ proc knn_delay_sync_first { } {
 # it fed (g_fail_stage[7].fail_q[0]), and the hop missed setup at SS in
 # func by 102 ps, since the flop's Liberty checks SI whatever SE is. Where
 # the next flop is clocked first, its hold is met without the latch, so
-# the latch's input net takes over the latch's loads. The scan map is
+# the latch's input net takes over the latch's loads. A latch that feeds
+# a partition's scan input stays. The scan map is
 # written again from the stitcher's copy without the latches taken out.
 proc knn_scan_receiver { net depth } {
   foreach iterm [$net getITerms] {
@@ -585,7 +586,7 @@ proc knn_scan_receiver { net depth } {
     if { [[$iterm getMTerm] getName] == "SI" } {
       return $inst
     }
-    if { $depth < 4 && [string match BUF* [[$inst getMaster] getName]] } {
+    if { $depth < 40 && [string match BUF* [[$inst getMaster] getName]] } {
       set next [knn_scan_receiver [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
       if { $next != "" } {
         return $next
@@ -608,7 +609,10 @@ proc knn_bypass_lockups { } {
     set out_net [[$latch findITerm Q] getNet]
     set receiver [knn_scan_receiver $out_net 0]
     if { $receiver == "" } {
-      utl::error FLW 181 "Lockup latch $name feeds no SI pin."
+      # It feeds a partition's scan input, whose flops the view hides
+      incr kept
+      puts "Lockup $name kept: it feeds no flop's SI pin of the top"
+      continue
     }
     set early {}
     foreach corner {slow fast} {
