@@ -8,8 +8,8 @@ the plan against the first RTL, and each was checked on the design by the test
 named in its row. Rows DR17 to DR25 come from the review of the trial netlist
 and from the first clock tree of the one-engine partition. Rows DR26 to DR37
 come from the review of the first full pass of both levels (run record 012),
-and rows DR38 to DR41 from the closure runs of the top (run records 014 and
-016).
+and rows DR38 to DR42 from the closure runs of the top (run records 014,
+016 and 020).
 
 .. list-table::
    :header-rows: 1
@@ -214,14 +214,19 @@ and rows DR38 to DR41 from the closure runs of the top (run records 014 and
      - The scan ports lay in index order along the south edge, so a partition's scan outputs ran up to 650 um to their ports and missed their func budget by 105.63 ps (run 015).
      - medium
      - Each partition's scan ports sit at the mouth of the channel beside its column, and the top's own beside ``core_clk``.
-     - Run record 016, run 019: output setup met. Its hold from ``scan_in[37]`` into ``u_part7`` misses by 17.4 ps, open in ``signoff/pending``
+     - Run record 016, run 019: output setup met; its hold from ``scan_in[37]`` into ``u_part7`` missed by 17.4 ps. Run record 020, run 020: output setup and hold at SS met
    * - DR40
      - Global placement put clock gates up to 248 um from their registers, near the logic of their enables, and the register leaf balance overshot its target by up to 148 ps; either left port registers 100 ps or more after their mean, and the port balance then clocked hundreds of others late (runs 016 to 018).
      - high
      - Before the tree a gate farther than 20 um from its registers moves a third of the way from their centre towards its enable's driver, and the leaf balance takes chain buffers out where a leaf overshot.
-     - Run record 016, run 019: port registers within 21.1 ps of their mean on the tree stage's estimate; 65.9 ps after routing, open in ``signoff/pending``
+     - Run record 016, run 019: port registers within 21.1 ps of their mean on the tree stage's estimate; 65.9 ps after routing. Run record 020, run 020: 54.8 ps after routing (46 of 406 over 50 ps), open in ``signoff/pending``
    * - DR41
      - The committed partition flow does not rebuild the signed-off partition: the rebuilt views differ (clock insertion 252.2 ps against 239.7 ps at SS), since that partition was built while the scan stage's scripts and the SRAM clock buffers' names were still changing.
      - high
-     - None yet. The rebuilt partition passes its whole sign-off but ``record`` and ``rebuilt``; it is to be recorded, its views committed and the top built again on them.
-     - Run record 016; open in ``signoff/pending``
+     - The views that the committed flow builds are now the committed ones, and the top is built on them (run 020).
+     - Run record 020: whole ``signoff run signoff/knn_part.toml --record`` on the rebuilt partition, SIGNOFF PASS with ``rebuilt`` passing
+   * - DR42
+     - A lockup latch passes its data from the falling edge of its clock, so the hop after it has half a cycle, which the scan flops' Liberty checks in func as well (SI is checked whatever SE is): run 019 missed setup at SS by 102 ps where the latch's flop was clocked 458 ps after the next one, and run 020's first tree stage by 165 ps on a hop of eight repeaters after a latch.
+     - medium
+     - Placement moves each latch onto the scan input that it feeds, so the long hop comes before it with a whole cycle; after the tree a latch whose flop is clocked 50 ps or more after the next one, at SS and FF, is taken out, since that flop's hold is met without it.
+     - Run record 020

@@ -70,62 +70,62 @@ and FF. The sign-off extracts its own parasitics for each corner again.
      - GDS
      -
      - ``build/flow/knn_part/eco/results/6_final.gds``
-     - 66,451,374
-     - ``3fd02762d067155c``
+     - 66,865,314
+     - ``ec69f961379f093c``
    * - ``knn_part``
      - routed netlist
      -
      - ``build/flow/knn_part/eco/results/6_final.v``
-     - 10,081,287
-     - ``519031cd1c5bfd55``
+     - 10,092,764
+     - ``24aae8ea8483b8a9``
    * - ``knn_part``
      - SPEF
      - SS TT FF
      - ``build/flow/knn_part/eco/results/6_final.spef``
-     - 67,734,019
-     - ``2f015c7e3a67ad5d``
+     - 68,384,946
+     - ``3960b1cb562db4f6``
    * - ``knn_part``
      - final database
      -
      - ``build/flow/knn_part/eco/results/6_final.odb``
-     - 81,741,498
-     - ``cd7613e5f0a263af``
+     - 81,941,122
+     - ``bcb7ac65bc8d69c4``
    * - ``knn_part``
      - DEF
      -
      - ``build/flow/knn_part/eco/results/6_final.def``
-     - 54,411,976
-     - ``bb1af06d7d2af437``
+     - 54,651,588
+     - ``b995151e25036b08``
    * - ``knn_top``
      - GDS
      -
      - ``build/flow/knn_top/results/6_final.gds``
-     - 149,499,614
-     - ``ae0a5c62907b2b85``
+     - 152,743,468
+     - ``29d142ade6a2a326``
    * - ``knn_top``
      - routed netlist
      -
      - ``build/flow/knn_top/results/6_final.v``
-     - 5,293,690
-     - ``c49a8f24976b8355``
+     - 5,742,959
+     - ``5440186c61dc4eec``
    * - ``knn_top``
      - SPEF
      - SS TT FF
      - ``build/flow/knn_top/results/6_final.spef``
-     - 51,237,834
-     - ``ba95291e58469835``
+     - 54,572,110
+     - ``fffe942114f7e688``
    * - ``knn_top``
      - final database
      -
      - ``build/flow/knn_top/results/6_final.odb``
-     - 171,172,462
-     - ``ddce80b8f17e85a2``
+     - 174,854,444
+     - ``5bd36215bab80d49``
    * - ``knn_top``
      - DEF
      -
      - ``build/flow/knn_top/results/6_final.def``
-     - 80,634,408
-     - ``0189e1be83f8e7a2``
+     - 83,064,509
+     - ``9b208ef89a5e71c8``
 
 .. end handoff_figures views
 
@@ -400,24 +400,24 @@ in a partition, measured from its M6 pins.
      - Worst point
    * - ``knn_top``
      - VDD
-     - 1.3074
+     - 1.3081
      - 2.2
-     - 9.15 mV at u_part0 (96.552, 274.137)
+     - 9.16 mV at u_part0 (96.552, 274.137)
    * - ``knn_top``
      - VSS
-     - 1.2466
+     - 1.2473
      - 2.2
      - 8.73 mV at u_part7 (698.904, 67.527)
    * - ``knn_part``
      - VDD
-     - 0.51529
+     - 0.57614
      - 0.8
-     - 3.61 mV at clknet_leaf_17_core_clk_regs_sram_cell (21.546, 86.13)
+     - 4.03 mV at clknet_leaf_2_core_clk_regs_sram_buffer (28.08, 42.93)
    * - ``knn_part``
      - VSS
-     - 0.68757
+     - 0.60029
      - 0.8
-     - 4.81 mV at clkbuf_leaf_5_core_clk_regs (27.972, 48.6)
+     - 4.2 mV at clknet_leaf_2_core_clk_regs_sram_buffer (28.08, 42.66)
 
 .. end handoff_figures drop
 
@@ -435,34 +435,34 @@ partition with the power of the partition's own run.
      - knn_top
      - knn_part
    * - total
-     - 522.6
-     - 64.55
+     - 523.4
+     - 64.59
    * - internal
-     - 4.26
-     - 31.24
+     - 4.712
+     - 31.27
    * - switching
-     - 1.811
-     - 1.906
+     - 1.877
+     - 1.914
    * - leakage
-     - 0.08636
+     - 0.09159
      - 1.41
    * - clock
-     - 4.294
-     - 2.461
+     - 4.823
+     - 2.494
    * - sequential
-     - 1.249
-     - 2.909
+     - 1.246
+     - 2.915
    * - combinational
-     - 0.6145
-     - 0.9713
+     - 0.6105
+     - 0.9686
    * - macro
-     - 516.4
+     - 516.7
      - 58.21
    * - workload length (ns)
      - 2.256e+04
      - 2.256e+04
 
-``knn_top``: 522.6 mW on the run test=workload, mode func, corner TT. ``knn_part``: 64.55 mW on the run test=workload, mode func, corner TT.
+``knn_top``: 523.4 mW on the run test=workload, mode func, corner TT. ``knn_part``: 64.59 mW on the run test=workload, mode func, corner TT.
 
 .. end handoff_figures power
 
@@ -498,41 +498,41 @@ uncertainty in its mode files.
      - ``core_clk``
      - ``core_clk``
      - ``func``, ``mbist``
-     - 667.2 to 966.3
-     - 531.4 to 764.4
-     - 456.6 to 646.7
+     - 732.6 to 625.0
+     - 583.7 to 491.1
+     - 503.0 to 413.2
      - 30 / 8
    * - ``knn_top``
      - ``hclk``
      - ``hclk``
      - ``func``, ``mbist``
-     - 162.6 to 186.1
-     - 124.3 to 140.9
-     - 102.4 to 115.4
+     - 163.1 to 186.7
+     - 125.0 to 141.4
+     - 103.3 to 116.0
      - 75 / 8
    * - ``knn_top``
      - ``scan_clk``
      - ``scan_clk``
      - ``shift``
-     - 390.4 to 996.7
-     - 301.5 to 788.0
-     - 249.4 to 665.9
+     - 446.5 to 663.5
+     - 343.8 to 516.2
+     - 283.6 to 428.6
      - 75 / 8
    * - ``knn_part``
      - ``core_clk``
      - ``core_clk``
      - ``func``, ``mbist``
-     - 239.7 to 344.6
-     - 177.0 to 263.6
-     - 140.8 to 218.1
+     - 252.2 to 338.4
+     - 181.2 to 259.5
+     - 141.5 to 214.7
      - 30 / 8
    * - ``knn_part``
      - ``scan_clk``
      - ``core_clk``
      - ``shift``
-     - 239.7 to 344.6
-     - 177.0 to 263.6
-     - 140.8 to 218.1
+     - 252.2 to 338.4
+     - 181.2 to 259.5
+     - 141.5 to 214.7
      - 75 / 8
 
 .. end handoff_figures clocks
@@ -660,7 +660,7 @@ lockup latches add no shift cycle.
      - ``knn_top`` chain 1
      - ``core_clock``
      - 892
-     - 15
+     - 13
    * - 2
      - ``knn_top`` chain 2
      - ``core_clock``
@@ -680,7 +680,7 @@ lockup latches add no shift cycle.
      - ``knn_top`` chain 5
      - ``core_clock``
      - 892
-     - 11
+     - 10
    * - 6
      - ``knn_top`` chain 6
      - ``core_clock``
@@ -695,7 +695,7 @@ lockup latches add no shift cycle.
      - ``knn_part`` chain 0
      - ``core_clk``
      - 1,095
-     - 21
+     - 20
    * - 9, 13, 17, 21, 25, 29, 33, 37
      - ``knn_part`` chain 1
      - ``core_clk``
@@ -705,12 +705,12 @@ lockup latches add no shift cycle.
      - ``knn_part`` chain 2
      - ``core_clk``
      - 1,094
-     - 8
+     - 10
    * - 11, 15, 19, 23, 27, 31, 35, 39
      - ``knn_part`` chain 3
      - ``core_clk``
      - 1,094
-     - 13
+     - 12
 
 The longest chain has 1,095 flops, so a full load takes 1,095 shift cycles. The partition chains are linked through 32 top port pairs.
 
@@ -821,14 +821,15 @@ What was checked
      - ``build/views``
 
 The tables below are generated (``make handoff-figures``) from the two
-sign-off reports in build/signoff: the partition's whole run that gave
-SIGNOFF PASS (run record 013) and the top's whole run on run 019 (run
-record 016, SIGNOFF FAIL on ``levels``, open on slack, clocks, electrical
-and rebuilt). Neither is a release run; release 1.0 has not been made.
+sign-off reports in build/signoff: the partition's whole recorded run
+that gave SIGNOFF PASS and the top's whole recorded run on run 020
+(SIGNOFF OPEN: open on slack, clocks and electrical), both in run record
+020. The partition's release run (``--release``) also gave SIGNOFF PASS;
+the top has had no release run, and release 1.0 has not been made.
 
 .. begin handoff_figures checks
 
-Verdicts: ``knn_top`` FAIL, ``knn_part`` PASS.
+Verdicts: ``knn_top`` OPEN, ``knn_part`` PASS.
 
 .. list-table::
    :header-rows: 1
@@ -906,7 +907,7 @@ Verdicts: ``knn_top`` FAIL, ``knn_part`` PASS.
      - pass, 3 of 3 items
      - pass, 3 of 3 items
    * - slack
-     - open, 34 of 45 items
+     - open, 38 of 45 items
      - pass, 54 of 54 items
    * - clocks
      - open, 19 of 21 items
@@ -924,10 +925,10 @@ Verdicts: ``knn_top`` FAIL, ``knn_part`` PASS.
      - pass, 3 of 3 items
      - pass, 3 of 3 items
    * - rebuilt
-     - open, 0 of 1 items
-     - n/a
+     - pass, 10 of 10 items
+     - pass, 9 of 9 items
    * - levels
-     - fail, 0 of 1 items
+     - pass, 1 of 1 items
      - n/a
    * - goals
      - pass, 6 of 6 items
@@ -950,32 +951,32 @@ Verdicts: ``knn_top`` FAIL, ``knn_part`` PASS.
      - knn_top
      - knn_part
    * - Worst setup slack (ns)
-     - -0.102
-     - 0.0252
+     - -0.1117
+     - 0.003568
    * - Worst hold slack (ns)
-     - -0.01737
-     - 0.008606
+     - -0.03211
+     - 0.01087
    * - Clock skew, own registers (ns)
-     - 0.3738
-     - 0.1158
+     - 0.2019
+     - 0.1002
    * - Port register skew (ns)
-     - 0.1672
-     - 0.02869
+     - 0.0548
+     - 0.04112
    * - Clock slew at TT (ps)
-     - 55.05
-     - 46.78
+     - 58.18
+     - 39.59
    * - Die area (um2)
      - 2.887e+05
      - 2.406e+04
    * - Utilization (%)
-     - 69.76
-     - 54.66
+     - 69.86
+     - 54.72
    * - Cells at synthesis
      - 20808
      - 36516
    * - Signal wire (um)
-     - 5.835e+05
-     - 2.637e+05
+     - 5.914e+05
+     - 2.653e+05
    * - Router violations
      - 0
      - 0
@@ -983,11 +984,11 @@ Verdicts: ``knn_top`` FAIL, ``knn_part`` PASS.
      - 0
      - 0
    * - Power on the workload (mW)
-     - 522.6
-     - 64.55
+     - 523.4
+     - 64.59
    * - Static drop, worst rail (%)
-     - 1.307
-     - 0.6876
+     - 1.308
+     - 0.6003
    * - Sustained rate (M queries/s)
      - 138.4
      - 138.4

@@ -189,3 +189,39 @@ only; it is repaired after the tree.
      - 0
      - 0 router markers
      - core 841.536 x 336.960 um
+   * - `016 <016_top_gates.rst>`_ (runs 016 to 018)
+     - knn_top
+     - fail stage, scan ports at the channels, clock gates moved; stopped in detailed routing (016), after the tree (017) and at global route (018)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - core 841.536 x 336.960 um
+   * - `016 <016_top_gates.rst>`_ (run 019)
+     - knn_top
+     - gates a third of the way to their enables, leaf trim; routed, whole sign-off (SIGNOFF FAIL on levels)
+     - -102.0
+     - 
+     - -17.4 at SS in func; shift -17.4
+     - 0
+     - 0 router markers
+     - core 841.536 x 336.960 um
+   * - `020 <020_part_adopted.rst>`_ a
+     - knn_part
+     - the committed flow's partition adopted; whole sign-off with --record and with --release (SIGNOFF PASS)
+     - +3.57
+     - 0
+     - +10.87 at FF
+     - 0
+     - 0
+     - 22,711 core
+   * - `020 <020_part_adopted.rst>`_ b
+     - knn_top
+     - lockup latches on their scan inputs, latches taken out where the next flop is clocked first; routed, whole sign-off (SIGNOFF OPEN)
+     - -111.7
+     - 
+     - -13.7 at FF in func; shift -32.1
+     - 0
+     - 0 router markers
+     - core 841.536 x 336.960 um

@@ -25,30 +25,25 @@ build with `ENGINES` = 2 gives the requirements' 250 M queries/s with
 sixteen engines, and its bench runs in CI too.
 
 `knn_part` is **signed off**: its whole `signoff run --record` in `func`,
-`mbist` and `shift` at every corner gives SIGNOFF PASS (runs/013). The
-committed partition flow, however, no longer rebuilds that partition: a
-rebuild gives views that differ (clock insertion 252.2 ps against 239.7 ps
-at SS) and, in its own whole sign-off, passes every check of the layout and
-the design but `record` and `rebuilt` (runs/016, DR41). The committed views
-and every top run are those of the signed-off partition.
+`mbist` and `shift` at every corner gives SIGNOFF PASS on the partition
+that the committed flow builds, whose views are the committed ones
+(runs/020), and a `signoff run --release` of it passes as well. The
+earlier signed-off partition (runs/013) is no longer built.
 
-The top is **not signed off**. Its latest build, run 019 (runs/016), is the
-committed flow's: the BIST fail bits are retimed in the spine, each
-partition's scan ports sit at its channel, far clock gates move towards
-their registers and the leaf balance trims its overshoot. Its whole
-sign-off (`--record`, runs/signoff.csv) is SIGNOFF FAIL, on `levels`
-alone: the partition's recorded run predates the top's RTL change, which
-the partition's design description lists, and is to be repeated. Open
-beside it: setup misses by
-102.0 ps on three scan paths into the fail stage (lockup latch to `SI`),
-hold by 17.4 ps from `scan_in[37]` into `u_part7` and by 17.4 ps in shift
-(30 endpoints), port skew by 15.9 ps (49 of 406 registers over), and 8
-pins exceed the data slew limit; output setup and clock slew, which run
-014 missed, are met. Run 014 (runs/014) missed setup by 46 ps, output
-setup by 38 ps, shift hold by 11.7 ps, clock slew on 26 pins and data
-slew on 38 pins, and met port skew. Flat timing across both levels misses
-setup at SS and hold at FF by 0.71 ps. Every miss stands in
-`signoff/pending` with its figure.
+The top is **not signed off**. Its latest build, run 020 (runs/020), is the
+committed flow's on the partition's committed views: each lockup latch sits
+on the scan input that it feeds, and a latch whose flop is clocked well
+after the next one is taken out after the tree. Its whole sign-off
+(`--record`, runs/signoff.csv) is SIGNOFF OPEN, 27 checks passing: open are setup by 111.7 ps
+from `qry_valid` into the dispatch head gate's enable (5 endpoints), hold
+at FF by 13.7 ps from the BIST fail stage into the controller (8), shift
+hold by 32.1 ps at SS (10, a crossing from the core clock to the bus
+clock), port skew by 4.8 ps (46 of 406 registers over 50 ps) and data
+slew on 6 pins (up to 380.5 ps). The lockup hops that run 019 missed by
+102 ps and the func hold at SS are met, and `levels` and `rebuilt` pass.
+Every miss stands in `signoff/pending` with its figure. The top's ECO
+stage, which would mend hold and slew on the routed database, does not
+converge yet (runs/020).
 
 **RTL freeze** is declared as of commit 63ffd0b's RTL. Since then one
 change has a report as its reason: the top's spine stage for the BIST fail
@@ -75,30 +70,30 @@ which adds no cycle to a BIST run. The outlines at freeze are:
 | Dispatch queue depth | smallest with 5% rate margin | 4 entries | runs/006 |
 | `knn_part` outline | | die 188.784 x 127.440 um, core 184.464 x 123.120 um | runs/009 |
 | `knn_part` utilization, routed | 53% at the outline | 53.7% | runs/012 |
-| `knn_part` sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | runs/013, `signoff run signoff/knn_part.toml --record` |
-| `knn_part` setup / hold, routed, all modes and corners | 0 ps | +25.20 ps at SS / +8.61 ps at FF | runs/013 |
+| `knn_part` sign-off | SIGNOFF PASS | SIGNOFF PASS, every check; `--release` passes (30 checks) | runs/020, `signoff run signoff/knn_part.toml --record` |
+| `knn_part` setup / hold, routed, all modes and corners | 0 ps | +3.57 ps at SS / +10.87 ps at FF | runs/020 |
 | `knn_part` search step after the tree / routed | 0 ps | +24.06 ps / +12.98 ps, 1,308 hold buffers | runs/009 |
-| `knn_part` static IR drop | at most 0.8% | 0.688% VSS, 0.515% VDD | runs/013 |
-| `knn_part` DRC, LVS, router markers | none | 0, pass, 0 | runs/013 |
-| `knn_part` clock slew at TT, data slew | 60 ps, 320 ps | 46.78 ps, 289.3 ps at SS | runs/013 |
-| `knn_part` scan chains | 4 of at most 2,000 flops | 1,094 to 1,095, 42 lockup latches; shift simulation passed on the signed-off netlist | runs/008, runs/013 |
-| `knn_part` SRAM read path | read register behind buffers only, shared by BIST | 640 of 640 bits | runs/013, `make read-path-part` |
-| `knn_part` gate-level BIST, clean and one stuck bit per macro | each faulty macro's bit alone, 30,000 cycles | 11 runs pass, 5,125 cycles | runs/013, `make bist-gate-part` |
+| `knn_part` static IR drop | at most 0.8% | 0.600% VSS, 0.576% VDD | runs/020 |
+| `knn_part` DRC, LVS, router markers | none | 0, pass, 0 | runs/020 |
+| `knn_part` clock slew at TT, data slew | 60 ps, 320 ps | 39.59 ps, 290.1 ps at SS | runs/020 |
+| `knn_part` scan chains | 4 of at most 2,000 flops | 1,094 to 1,095, 42 lockup latches; shift simulation passed on the signed-off netlist (4,378 flops) | runs/008, runs/020 |
+| `knn_part` SRAM read path | read register behind buffers only, shared by BIST | 640 of 640 bits | runs/020, `make signoff-read-path` |
+| `knn_part` gate-level BIST, clean and one stuck bit per macro | each faulty macro's bit alone, 30,000 cycles | 11 runs pass, 5,125 cycles | runs/020, `make bist-gate-part` |
 | `knn_top` outline | about 2.5:1 | die 845.856 x 341.280 um, core 841.536 x 336.960 um | runs/011 |
-| `knn_top` layout | routed, signed off | run 019: routed with 0 violations on M2 to M7, GDS written; sign-off setup -102.0 ps at SS (3 endpoints, lockup latches into the fail stage's `SI`), output setup met, hold -17.4 ps at SS in func and mbist (`scan_in[37]` into `u_part7`) and -0.71 ps at FF, shift hold -17.4 ps at SS (30) and -15.6 ps at FF (6), port skew 65.9 ps (49 of 406 over 50), clock slew met, data slew up to 435 ps (8 pins); structure, crossings, DRC, LVS, routing, drop, power, gatesim, mutants and 16 more pass (25); 522.6 mW; SIGNOFF FAIL (levels: the partition's recorded run predates the top RTL change, which its design description lists; open: slack, clocks, electrical, rebuilt). Run 014: setup -46.04 ps, output setup -38.39 ps, port skew 47.25 ps, clock slew 90.75 ps (26 pins), 38 slew pins | runs/016, runs/014, signoff/pending |
-| `knn_top` static IR drop | at most 2.2% | run 019: 1.31% VDD, 1.25% VSS; with the partition's 0.515% and 0.688%, 1.82% and 1.93% against 3%, at the points under 16 um bumps | runs/016 |
+| `knn_top` layout | routed, signed off | run 020: routed with 0 violations on M2 to M7, GDS written; sign-off setup -111.7 ps at SS (5 endpoints, `qry_valid` into the dispatch head gate's enable), hold met at SS in func and mbist and -13.7 ps at FF (8, the BIST fail stage into the controller), shift hold -32.1 ps at SS (10), port skew 54.8 ps (46 of 406 over 50), clock slew met (58.18 ps), data slew up to 380.5 ps (6 pins); structure, crossings, DRC, LVS, routing, drop, power, gatesim, mutants, levels, rebuilt and 16 more pass (27); 523.4 mW; SIGNOFF OPEN (slack, clocks, electrical). Run 019: setup -102.0 ps (lockup latches into the fail stage), port skew 65.9 ps, 8 slew pins | runs/020, runs/016, signoff/pending |
+| `knn_top` static IR drop | at most 2.2% | run 020: 1.308% VDD, 1.247% VSS; with the partition's 0.576% and 0.600%, 1.884% and 1.847% against 3%, at the points under 16 um bumps | runs/020 |
 | Four-state reset simulation | no unknown control output | pass | `make reset-check` |
-| Flat timing across both levels, sign-off parasitics | 0 ps | run 019: setup at SS partition to top +73.63 ps, top to partition +39.29 ps, top -136.15 ps (128, `qry_valid` into the dispatch head gate: the flat sessions count budgets from both levels' mean); hold at FF top -0.71 ps (1); shift hold top -17.36 ps at SS, -23.77 ps at FF. Run 014: partition to top -56.98 ps | runs/016 |
-| Partition's worst hold at FF in flat timing | 0 ps | +12.29 ps (SRAM paths), +14.23 ps (registers) | runs/016 |
-| Partitions' mean insertion minus the top's, SS | | +82.40 ps (+15.54 ps at FF); run 014: +62.76 ps | runs/016 |
-| SLVT share of both levels | at most 35% | 19.35% | runs/016 |
-| Macro-to-BIST map | each macro on its fail bit | 80 of 80, through the fail stage | runs/016 |
-| Scan shift simulation, routed | every chain | 40 chains, 41,391 flops, pass | runs/016 |
-| Gate-level BIST of the routed top over AHB-Lite | each faulty macro's bit alone, 30,000 cycles | clean and 10 fault runs pass, 5,141 cycles; swapped-bit copy rejected | runs/016, `make signoff-bist` |
+| Flat timing across both levels, sign-off parasitics | 0 ps | run 020: setup at SS top -195.98 ps (250, `qry_valid` into the dispatch head gate: the flat sessions count budgets from both levels' mean), partition to top -0.66 ps (1), top to partition +69.57 ps; hold at SS top to partition -0.94 ps (1); hold at FF top -13.72 ps (8); shift hold at FF top -1.30 ps, at SS met. Run 019: top -136.15 ps, partition to top +73.63 ps | runs/020 |
+| Partition's worst hold at FF in flat timing | 0 ps | +12.32 ps (SRAM paths), +11.52 ps (registers) | runs/020 |
+| Partitions' mean insertion minus the top's, SS | | +102.36 ps (+17.89 ps at FF); run 019: +82.40 ps | runs/020 |
+| SLVT share of both levels | at most 35% | 19.10% | runs/020 |
+| Macro-to-BIST map | each macro on its fail bit | 80 of 80, through the fail stage | runs/020 |
+| Scan shift simulation, routed | every chain | 40 chains, 41,391 flops, 105 lockup latches in the top's chains, pass | runs/020 |
+| Gate-level BIST of the routed top over AHB-Lite | each faulty macro's bit alone, 30,000 cycles | clean and 10 fault runs pass, 5,141 cycles; swapped-bit copy rejected | runs/020, `make signoff-bist` |
 
 The partition figures are from the whole `signoff run signoff/knn_part.toml
---record` on the fourth routed partition, which gave SIGNOFF PASS and
-recorded runs/signoff.csv.
+--record` on the partition that the committed flow builds, which gave
+SIGNOFF PASS and recorded runs/signoff.csv (runs/020).
 
 The bench figures come from `signoff run signoff/knn_top.toml --only
 lock,design,bench` on the committed RTL.
