@@ -689,7 +689,10 @@ and mended them with 5 hold buffers (-21.71 ps to +6.24 ps, estimated).
 Setup is not repaired in this stage. If the router stops on a pin without an
 access point (DRT-1231), it routes every signal wire again along the kept
 guides. The final report and GDS then run in the ECO folder. Its router
-has not converged on the top (run record 014), so the views, the
+has not converged on the top: on a copy of run 019 its first pass over
+198 changed nets swept the die in 45 minutes with four threads and left
+872 violations, and the second still had 843 after 14 minutes (run
+records 014 and 020). So the views, the
 sign-off and the tests read the routed top in ``build/flow/knn_top/results``
 and no result depends on this stage.
 

@@ -131,7 +131,7 @@ them DRC (0 markers judged), LVS, routing, drop, power, gatesim, mutants,
 ``levels`` and ``rebuilt``; open are slack, clocks and electrical, each
 under its pending row. ``levels`` read the partition's release run
 (build/signoff/knn_part_release, PASS), the latest of its two runs. A
-first whole run was stopped after ten minutes, since ``rebuilt`` failed on
+first whole run was stopped after twelve minutes, since ``rebuilt`` failed on
 the pending row ``knn_top:rebuilt``, under which nothing failed any more;
 that row and ``knn_top:levels`` were taken out and the rows of the open
 classes given run 020's figures before the recorded run. Against run 019

@@ -124,8 +124,8 @@ Only `SIGNOFF PASS` from a full `signoff run` counts as signed off.
                        # simulations, the reset simulation and the checks across levels
 
 CI runs `.ci/run`, which installs what is missing and calls `make ci`. On a
-clean clone of commit adf4578 with an empty home it passed in 37 minutes on
-15 cores shared with the top's detailed routing. Build outputs go to `build/`, which may be a link to a
+clean clone of commit a4f6751 with an empty home it passed in 33 minutes on
+15 cores. Build outputs go to `build/`, which may be a link to a
 scratch disk. `make signoff` takes hours and runs outside CI.
 
 ## Layout of the repository
