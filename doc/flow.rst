@@ -652,11 +652,44 @@ balance clocks later than the mean, and the flow's constraints time
 ``core_rst_n`` as an asynchronous input without hold, so no repair sees
 the 11.7 ps that run 014 missed there at SS.
 
+After the register balance, ``KNN_HOIST_GATE_DELAY`` moves the chain
+buffers that every leaf behind a clock gate got to the gate's own clock
+pin: the balance delays each early leaf in front of its driver, so behind a
+gate that the tree clocks early the same buffers delay every register of
+the gate, while the gate's clock pin stays early and its enable loses that
+much of the cycle. In run 020 the dispatch head gate's clock pin came 338
+ps before the port budgets' reference, with two chain buffers below the
+gate on every leaf, and ``qry_valid`` missed the gate's enable by 111.7 ps
+at SS. The registers' arrivals stay as they were. On run 020's tree
+database the step moved the buffers of 72 gates and left 1,815 fewer
+chain buffers, and the head gate's enable gained 70 ps on the estimate
+(-251.0 to -181.5 ps)::
+
+   Gate delay: 72 gates clocked later, 1815 buffers fewer
+
+After the lockup latches, ``KNN_CROSSING_DELAY`` (3) ``BUFx2_ASAP7_75t_R``
+go ahead of the ``D`` of each bus register that a core register feeds. In
+shift mode ``scan_clk`` reaches the core registers through the core tree
+and the bus registers through the bus clock mux, and neither estimate
+follows the routed trees closely on this hop: in run 020 the tree stage's
+estimate gave these 108 paths at least 117.4 ps of hold, the global route
+at least its 10 ps margin, and the routed top read -32.1 ps at SS into
+``u_regs/dropped``, +5.3 ps into ``u_regs/fail`` and +30.2 ps into the
+order count's synchronizer. In the functional modes the paths are
+crossings, bounded by a maximum delay of one core cycle, and shift setup
+has a 200 MHz cycle, so the delay costs no setup. On run 020's tree
+database the three buffers added 34 ps at FF into ``u_regs/dropped[7]``.
+
 The top repairs setup with 40 ps in hand (``SETUP_SLACK_MARGIN``) and slew
 with 25% (``SLEW_MARGIN``): in run 014 the global routes' estimate read
 setup -14.03 ps after repair and the routed top -51.80 ps on long spine
 nets, and 38 pins came out of routing over the slew limit that the
-estimate had left under it.
+estimate had left under it. After global routing ``top_grt_pre.tcl``
+raises the slew margin to ``KNN_GRT_SLEW_MARGIN`` (40%): run 020's routed
+top had six pins over the 320 ps limit at SS in sign-off, up to 380.5 ps
+behind 164 um of M4 from a ``BUFx3`` and 367 ps behind 210 um of M6 from a
+``BUFx16f``, that the estimate with 25% in hand had left under 240 ps, so
+the extracted wires read up to 58% more slew than the estimate.
 
 ``make top-clock-report`` prints each unit's and branch's clock arrival,
 and each partition pin's, after the tree (``CLOCK_STAGE=4_cts``) or on the
@@ -669,32 +702,54 @@ Top ECO
 
 ``make top-eco`` repairs the routed top in ``build/flow/knn_top/eco`` with
 the extracted parasitics of both corners, in two sessions because a timer
-session holds one set of constraints. It starts from the routed database
+session holds one set of constraints. No result reads it yet: the views,
+the sign-off and the tests read the routed top in
+``build/flow/knn_top/results`` (``TOP_VIEWS``). It starts from the routed database
 before the fillers (``5_2_route.odb``), on which the flow's router ended
 clean: started from the filled database with its fillers removed, the
 router's first pass on run 013's top found 779 spacing violations on M1 and
-M2 spread over the die, and three more passes left 773. The first session reads the flow's
-constraints, repairs slew and capacitance on placement estimates with the
-platform's wire RC (with the SPEF loaded ``repair_design`` inserted no
-buffer on run 013's 55 nets over the limit, and without the wire RC it fell
-back to wire load models), reads the SPEF and repairs hold with a 5 ps margin
-(``KNN_ECO_HOLD_MARGIN``) and no loss of setup, legalizes the new and
-resized cells with every other cell held, and writes ``7_1_eco.odb``. The
-second reads the shift mode's constraints (``KNN_ECO_SHIFT_SDC``) and
-repairs hold again, then routes every net whose pins changed since the
-first session and fills the rows; with no such net it routes nothing. On
-run 013's top the shift session found the two endpoints of the shift mode's
-hold miss, from ``core_rst_n`` into the reset synchronizer's first stage,
-and mended them with 5 hold buffers (-21.71 ps to +6.24 ps, estimated).
-Setup is not repaired in this stage. If the router stops on a pin without an
-access point (DRT-1231), it routes every signal wire again along the kept
-guides. The final report and GDS then run in the ECO folder. Its router
-has not converged on the top: on a copy of run 019 its first pass over
-198 changed nets swept the die in 45 minutes with four threads and left
-872 violations, and the second still had 843 after 14 minutes (run
-records 014 and 020). So the views, the
-sign-off and the tests read the routed top in ``build/flow/knn_top/results``
-and no result depends on this stage.
+M2 spread over the die, and three more passes left 773.
+
+The first session reads the flow's constraints and repairs slew and
+capacitance on placement estimates with the platform's wire RC (with the
+SPEF loaded ``repair_design`` inserted no buffer on run 013's 55 nets over
+the limit, and without the wire RC it fell back to wire load models). It
+then reads the SPEF, splits each register leaf of more than
+``KNN_ECO_LEAF_SINKS`` (24) registers in two at its median x, the east half
+on a copy of the leaf's buffer (run 021's routed top had one leaf of 33
+registers, whose 14 farthest clock pins read up to 65.7 ps of slew at TT;
+the next largest had 24), repairs setup by sizing and threshold voltage
+alone, since a resized cell keeps its extracted net while a new buffer's
+net has none, and repairs hold with a 5 ps margin (``KNN_ECO_HOLD_MARGIN``)
+and no loss of setup. It legalizes the new and resized cells with every
+other cell held and writes ``7_1_eco.odb``. The second session reads the
+shift mode's constraints (``KNN_ECO_SHIFT_SDC``) and repairs hold again.
+Setup is not repaired in shift mode, whose cycle is 200 MHz.
+
+With ``KNN_ECO_ROUTE = all`` every signal wire is then dropped, every net
+is routed globally afresh and then in detail, and the rows are filled. The
+stage fails if a net of two or more pins has no wire after routing
+(``check_wires.tcl``): on run 021 the router, working along the global
+routes that the database held, left the 50 nets that the first session had
+created without wires, since the second session's incremental global router
+had given them none, and reported no violation. An incremental route did not
+converge on the top: on a copy of run 019 its first pass over 198 changed
+nets swept the die in 45 minutes with four threads and left 872 violations,
+and the second still had 843 after 14 minutes (run records 014 and 020).
+Routed again whole along the kept guides, run 020's copy went from 11,065
+violations after the first pass to 0 after six, as the flow's own first
+detailed route does, in 94 minutes on six threads, and run 021 from 11,337
+to 0 (run record 021); both left the first session's nets unrouted, which
+the fresh global route now covers. If the router stops on a pin without an
+access point (DRT-1231), the stage routes every signal wire again. The
+final report and GDS then run in the ECO folder. ``make check-wires``
+checks a routed database (``WIRES_DB``), and ``make check-wires-fails``
+drops three nets' wires first and must see the check fail.
+
+The session reads the mode's constraints before the SPEF, so the register
+that ``at_mean_arrival`` names as the port budgets' reference is chosen on
+the placement estimate; port paths there can read a few ps off sign-off's,
+which chooses it on the extracted parasitics.
 
 Top drop analysis
 -----------------

@@ -63,10 +63,10 @@ TOP_PLACE_VARS = PLACE_DENSITY SKIP_GATE_CLONING SKIP_BUFFER_REMOVAL SLEW_MARGIN
   KNN_EAST_STRIP KNN_CHANNEL KNN_PLL_SIZE KNN_PLL_HALO KNN_SCAN_CHAINS KNN_SCAN_LOCKUP_SPAN KNN_PART_OUTPUT_BUFFER \
   CORNERS SLOW_LIB_FILES FAST_LIB_FILES
 TOP_CTS_VARS = PRE_CTS_TCL KNN_GATE_REACH POST_CTS_TCL SKIP_CTS_REPAIR_TIMING KNN_CTS_REPAIR KNN_BALANCE_REGISTERS KNN_FLOW_SDC CTS_ARGS \
-  KNN_PORT_WINDOW KNN_LOCKUP_BYPASS SKIP_BUFFER_REMOVAL SKIP_GATE_CLONING KNN_LEAF_SPAN KNN_SYNC_FIRST_DELAY KNN_SYNC_FIRST_CELL SLEW_MARGIN \
+  KNN_PORT_WINDOW KNN_LOCKUP_BYPASS SKIP_BUFFER_REMOVAL SKIP_GATE_CLONING KNN_LEAF_SPAN KNN_SYNC_FIRST_DELAY KNN_SYNC_FIRST_CELL KNN_HOIST_GATE_DELAY KNN_CROSSING_DELAY SLEW_MARGIN \
   KNN_PART_INSERTION KNN_CLOCK_CHAIN_CELL KNN_CLOCK_CHAIN_LENGTH KNN_CLOCK_GATE_CELL SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
   CORNERS SLOW_LIB_FILES FAST_LIB_FILES
-TOP_ROUTE_VARS = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL ENABLE_RESISTANCE_AWARE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+TOP_ROUTE_VARS = PRE_GLOBAL_ROUTE_TCL KNN_GRT_SLEW_MARGIN POST_GLOBAL_ROUTE_TCL ENABLE_RESISTANCE_AWARE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   MIN_CLK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT SKIP_INCREMENTAL_REPAIR SKIP_BUFFER_REMOVAL SKIP_GATE_CLONING SLEW_MARGIN DETAILED_ROUTE_ARGS \
   SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN CORNERS SLOW_LIB_FILES FAST_LIB_FILES
 TOP_FINAL_VARS = PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL PWR_NETS_VOLTAGES GND_NETS_VOLTAGES \
@@ -134,17 +134,30 @@ TOP_ECO_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   OBJECTS_DIR=$(TOP_WORK)/objects NUM_CORES=$(TOP_CORES) KNN_PART_VIEWS=$(TOP_PART_VIEWS) \
   DONT_USE_CELLS='$(DONT_USE_PNR)'
 
-.PHONY: top-eco
+.PHONY: top-eco check-wires check-wires-fails
 top-eco: $(TOP_ECO)/results/6_final.gds
 
+# Every signal net of two or more pins of the routed top has a wire, and
+# the check fails once three nets' wires are dropped
+WIRES_DB ?= $(TOP_VIEWS)/6_final.odb
+check-wires:
+	KNN_DB=$(WIRES_DB) $(OPENROAD) -exit -no_init -threads 1 $(SCRIPTS)/check_wires.tcl 2>&1 | grep "^check_wires:"; \
+	  test $${PIPESTATUS[0]} -eq 0
+check-wires-fails:
+	@if KNN_DB=$(WIRES_DB) KNN_BREAK=3 $(OPENROAD) -exit -no_init -threads 1 $(SCRIPTS)/check_wires.tcl 2>&1 | grep "^check_wires:"; \
+	  test $${PIPESTATUS[0]} -eq 0; then echo "check-wires-fails: FAIL, the bad case passed"; exit 1; \
+	  else echo "check-wires-fails: PASS, the bad case failed"; fi
+
 # The views, the sign-off and the tests read the routed top. The ECO stage
-# above stays as a target of its own: its router has not yet converged on
-# the top (run record 014), so no result depends on it.
+# above stays as a target of its own: on run 021 its router converged, but
+# the 50 nets that its first session had created were left without wires
+# (run record 021), so no result depends on it yet.
 TOP_VIEWS = $(TOP_RESULTS)
 
 $(TOP_STAMPS)/eco.sha: $(TOP_RESULTS)/6_final.odb FORCE
-	$(call stamp_inputs,$(TOP_PNR),KNN_FLOW_SDC KNN_ECO_SHIFT_SDC KNN_ECO_HOLD_MARGIN CORNERS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS,\
-	  $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/6_final.spef $(SCRIPTS)/top_eco.tcl)
+	$(call stamp_inputs,$(TOP_PNR),KNN_FLOW_SDC KNN_ECO_SHIFT_SDC KNN_ECO_HOLD_MARGIN KNN_ECO_ROUTE KNN_ECO_LEAF_SINKS CORNERS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS,\
+	  $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/6_final.spef $(SCRIPTS)/top_eco.tcl \
+	  $(SCRIPTS)/check_wires.tcl)
 
 $(TOP_ECO)/results/6_1_fill.odb: $(TOP_STAMPS)/eco.sha
 	@mkdir -p $(TOP_ECO)/results $(TOP_ECO)/logs $(TOP_ECO)/reports

@@ -145,6 +145,16 @@ export KNN_LOCKUP_BYPASS = 50
 # stage, for the hold of core_rst_n in shift mode (top_cts_repair.tcl).
 export KNN_SYNC_FIRST_DELAY = 3
 export KNN_SYNC_FIRST_CELL = BUFx2_ASAP7_75t_R
+# KNN_HOIST_GATE_DELAY: after the register balance, the delay buffers that
+# every leaf behind a clock gate got go above the gate, so that the gate's
+# enable has them too (top_cts_repair.tcl; run 020: qry_valid missed the
+# dispatch head gate's enable by 111.7 ps at SS, two buffers below it).
+export KNN_HOIST_GATE_DELAY = 1
+# KNN_CROSSING_DELAY buffers of KNN_SYNC_FIRST_CELL ahead of each bus
+# register's D that a core register feeds (shift mode, core tree to bus
+# tree; run 020 missed 32.1 ps at SS on u_regs/dropped after the global
+# route had left 10 ps, top_cts_repair.tcl gives the figures).
+export KNN_CROSSING_DELAY = 3
 # Leaves of at most 16 sinks within 40 um, as in the partition: the
 # builder's default clusters left 9 clock pins over 60 ps at TT in run 013
 # (94.7 ps on a dispatch write pointer), and CTS_ARGS replaces the
@@ -159,6 +169,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # routing put the spine on M2 to M4 and left M6 and M7 at 1.5% and 0.01%,
 # and setup on the global routes read -431.38 ps; with it, -43.91 ps.
 export ENABLE_RESISTANCE_AWARE = 1
+# Slew is repaired on the global routes with 40% in hand
+# (top_grt_pre.tcl gives the reason).
+export PRE_GLOBAL_ROUTE_TCL = $(KNN_SCRIPTS)/top_grt_pre.tcl
+export KNN_GRT_SLEW_MARGIN = 40
 # No buffer removal in timing repair. In run 013 the repair after global
 # routing removed 119 buffers, among them the repeaters that placement had
 # put on the partitions' result nets: pr_data[207] left u_part4 through
@@ -200,4 +214,9 @@ export GDS_ALLOW_EMPTY = fakeram.*$(if $(KNN_PART_GDS),,|knn_part)
 # which the routing stage's repair never saw, under the flow's constraints
 # and then under those of shift mode
 export KNN_ECO_HOLD_MARGIN = 5
+# Every signal wire is routed again along the kept guides (top_eco.tcl)
+export KNN_ECO_ROUTE = all
+# A register leaf of more than this many registers is split in two
+# (top_eco.tcl)
+export KNN_ECO_LEAF_SINKS = 24
 export KNN_ECO_SHIFT_SDC = $(PROJECT_ROOT)/constraints/knn_top.shift.sdc

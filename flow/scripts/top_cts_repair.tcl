@@ -360,6 +360,126 @@ proc knn_balance_registers { } {
   }
 }
 
+# Move the delay that the register balance put below a clock gate, common
+# to every register behind it, above the gate. The balance puts its buffers
+# in front of each leaf's driver, so behind a gate that is clocked early
+# they delay every register of the gate alike, while the gate's own clock
+# pin stays early and its enable has that much less of the cycle: in run
+# 020 the dispatch head gate's clock came 338 ps before the port budgets'
+# reference with two such buffers below it, and qry_valid missed its
+# enable by 111.7 ps at SS. The registers' arrivals stay as they were.
+proc knn_gate_leaf_nets { net } {
+  set leaves {}
+  set stack [list $net]
+  while { [llength $stack] > 0 } {
+    set current [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    set sink 0
+    foreach iterm [$current getITerms] {
+      if { [$iterm getIoType] == "OUTPUT" } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if { [string match clkload* [$inst getName]] } {
+        # The tree builder's dummy load, whose output is open
+        continue
+      } elseif { [$master isBlock] || [knn_is_register $inst] || [string match ICG* [$master getName]] } {
+        set sink 1
+      } elseif { [string match BUF* [$master getName]] } {
+        lappend stack [[$inst findITerm Y] getNet]
+      } else {
+        return {}
+      }
+    }
+    if { $sink } {
+      lappend leaves $current
+    }
+  }
+  return $leaves
+}
+
+# Delay buffers of the balance in front of the driver of a leaf net, and
+# whether the path up to the gate holds no other one
+proc knn_leaf_chain { net gate } {
+  set count 0
+  set driver [[$net getFirstOutput] getInst]
+  if { $driver == $gate } {
+    return [list 0 1]
+  }
+  set up [[knn_clock_input $driver] getNet]
+  while { 1 } {
+    set inst [[$up getFirstOutput] getInst]
+    if { ![string match knn_top_clock_delay_* [$inst getName]] || [llength [$up getITerms]] != 2 } {
+      break
+    }
+    incr count
+    set up [[$inst findITerm A] getNet]
+  }
+  for { set depth 0 } { $depth < 40 } { incr depth } {
+    set inst [[$up getFirstOutput] getInst]
+    if { $inst == $gate } {
+      return [list $count 1]
+    }
+    if { [string match knn_top_clock_delay_* [$inst getName]] } {
+      return [list $count 0]
+    }
+    set up [[knn_clock_input $inst] getNet]
+  }
+  return [list $count 0]
+}
+
+proc knn_hoist_gate_delay { } {
+  set block [ord::get_db_block]
+  set gates 0
+  set moved 0
+  set index 0
+  foreach gate [$block getInsts] {
+    if { ![string match ICG* [[$gate getMaster] getName]] } {
+      continue
+    }
+    set gclk [[$gate findITerm GCLK] getNet]
+    if { $gclk == "NULL" } {
+      continue
+    }
+    set leaves [knn_gate_leaf_nets $gclk]
+    if { [llength $leaves] == 0 } {
+      continue
+    }
+    set common 1000
+    set drivers {}
+    foreach net $leaves {
+      lassign [knn_leaf_chain $net $gate] count plain
+      if { !$plain } {
+        set common 0
+        break
+      }
+      set common [expr {min($common, $count)}]
+      lappend drivers [[$net getFirstOutput] getInst]
+    }
+    if { $common <= 0 } {
+      continue
+    }
+    foreach driver $drivers {
+      for { set step 0 } { $step < $common } { incr step } {
+        if { ![knn_remove_before [knn_clock_input $driver] knn_top_clock_delay_*] } {
+          utl::error FLW 183 "No delay buffer to take from [$driver getName] below [$gate getName]."
+        }
+      }
+    }
+    for { set step 0 } { $step < $common } { incr step } {
+      knn_insert_before [$gate findITerm CLK] knn_top_gate_delay_[incr index]
+    }
+    incr gates
+    incr moved [expr {$common * ([llength $drivers] - 1)}]
+    puts [format "Gate delay: %s, %d buffers above it in place of %d below it on %d leaves" \
+      [$gate getName] $common [expr {$common * [llength $drivers]}] [llength $drivers]]
+  }
+  global_connect
+  estimate_parasitics -placement
+  puts "Gate delay: $gates gates clocked later, $moved buffers fewer"
+}
+
 # In shift mode scan_clk reaches the bus registers through the bus clock
 # mux, next to them, and the core registers through the core tree. Delay
 # the mux's scan_clk input until both groups meet at SS.
@@ -564,6 +684,98 @@ proc knn_delay_sync_first { } {
   puts "Synchronizer: $::env(KNN_SYNC_FIRST_DELAY) x $::env(KNN_SYNC_FIRST_CELL) ahead of [$stage getName] ([llength $loads] pins)"
 }
 
+# Delay the data of each bus register that a core register feeds by
+# KNN_CROSSING_DELAY buffers. In shift mode scan_clk reaches the core
+# registers through the core tree and the bus registers through the bus
+# clock mux, whose scan_clk input is delayed to meet the core registers'
+# mean at SS, and the estimates do not follow the routed trees closely
+# enough on this hop. In run 020 the tree stage's estimate gave these 108
+# paths at least 117.4 ps of hold and the global route at least the 10 ps
+# margin, and the routed top read, at SS and FF, -32.1 and -12.8 ps into
+# u_regs/dropped, +5.3 and +23.2 ps into u_regs/fail, and +30.2 and
+# +24.7 ps into the order count's synchronizer. The paths are crossings in
+# the functional modes, timed there by a maximum delay of one core cycle,
+# and shift setup has a 200 MHz cycle, so the delay costs no setup.
+proc knn_delay_data_pin { inst pin_name count master prefix } {
+  set block [ord::get_db_block]
+  set data [[$inst findITerm $pin_name] getNet]
+  set loads {}
+  foreach name {D SI} {
+    set iterm [$inst findITerm $name]
+    if { $iterm != "NULL" && [$iterm getNet] == $data } {
+      lappend loads $iterm
+    }
+  }
+  lassign [$inst getLocation] x y
+  set input $data
+  for { set index 0 } { $index < $count } { incr index } {
+    set name ${prefix}_$index
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    set input $net
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  return [llength $loads]
+}
+
+proc knn_delay_crossings { } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(KNN_SYNC_FIRST_CELL)]
+  sta::worst_slack_cmd max
+  set core [dict create]
+  set bus {}
+  dict for {driver names} [knn_register_leaves] {
+    foreach name $names {
+      if { [knn_clock_arrival [get_pins $name/CLK] core_clk slow] != {} } {
+        dict set core [get_full_name [get_cells $name]] 1
+      } elseif { [knn_clock_arrival [get_pins $name/CLK] hclk slow] != {} } {
+        lappend bus $name
+      }
+    }
+  }
+  set delayed 0
+  set checked 0
+  set worst 1e6
+  foreach name $bus {
+    set pin [get_pins -quiet $name/D]
+    if { [llength $pin] == 0 } {
+      continue
+    }
+    set slack {}
+    foreach path [find_timing_paths -path_delay min -to $pin -endpoint_path_count 20 -unique_paths_to_endpoint] {
+      set start [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+      if { [dict exists $core $start] } {
+        set value [get_property $path slack]
+        if { $slack == {} || $value < $slack } {
+          set slack $value
+        }
+      }
+    }
+    if { $slack == {} } {
+      continue
+    }
+    incr checked
+    set worst [expr {min($worst, $slack)}]
+    # Slack from the path objects comes in the libraries' unit, ps here
+    set inst [$block findInst $name]
+    knn_delay_data_pin $inst D $::env(KNN_CROSSING_DELAY) $master knn_crossing_delay_$delayed
+    incr delayed
+    puts [format "Crossing: %s/D at %.1f ps of hold from a core register on the estimate, %d buffers ahead of it" \
+      $name $slack $::env(KNN_CROSSING_DELAY)]
+  }
+  global_connect
+  estimate_parasitics -placement
+  puts [format "Crossings: %d bus registers fed by core registers, worst hold %.1f ps on the estimate, %d delayed" \
+    $checked $worst $delayed]
+}
+
 # Take out each lockup latch whose flop is clocked at least
 # KNN_LOCKUP_BYPASS ps after the flop that the latch feeds, at SS and at FF.
 # The stitcher puts a latch wherever the chain changes branch, before the
@@ -687,6 +899,9 @@ if { $::env(KNN_SYNC_FIRST_DELAY) > 0 } {
 
 if { $::env(KNN_BALANCE_REGISTERS) } {
   knn_balance_registers
+  if { $::env(KNN_HOIST_GATE_DELAY) } {
+    knn_hoist_gate_delay
+  }
   knn_balance_bus_scan_clock
   source [file join [file dirname [info script]] top_port_balance.tcl]
   knn_balance_port_registers
@@ -709,6 +924,9 @@ if { $::env(KNN_PART_INSERTION) == "chain" } {
 
 if { $::env(KNN_LOCKUP_BYPASS) > 0 } {
   knn_bypass_lockups
+}
+if { $::env(KNN_CROSSING_DELAY) > 0 } {
+  knn_delay_crossings
 }
 
 # Report the tree before repair

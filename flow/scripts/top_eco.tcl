@@ -110,6 +110,72 @@ if { $step == "shift" } {
   puts "ECO: $marked nets changed by the first session"
 }
 
+# Split each register leaf of more than KNN_ECO_LEAF_SINKS registers in
+# two at its median x, the east half on a copy of the leaf's buffer at that
+# half's centre on the leaf's input net. Run 021's routed top had one leaf
+# of 33 registers (u_dispatch/g_queue[2].out_clock), whose 14 most distant
+# clock pins read up to 65.7 ps of slew at TT against 60 ps; the next
+# largest leaf had 24. The new net has no extracted parasitics in this
+# session.
+proc knn_eco_split_leaves { block limit } {
+  set split 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "CLOCK" || [$net getFirstOutput] == "NULL" } {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if { [[$iterm getMTerm] getName] == "CLK" && ![string match ICG* [$master getName]] } {
+        lappend sinks [list $iterm [lindex [[$iterm getInst] getLocation] 0]]
+      }
+    }
+    if { [llength $sinks] <= $limit } {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set input [[$driver findITerm A] getNet]
+    set sinks [lsort -integer -index 1 $sinks]
+    set moved [lrange $sinks [expr {[llength $sinks] / 2}] end]
+    set x 0
+    set y 0
+    foreach entry $moved {
+      lassign [[[lindex $entry 0] getInst] getLocation] ix iy
+      incr x $ix
+      incr y $iy
+    }
+    set name knn_eco_leaf_$split
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    $copy_net setSigType CLOCK
+    $copy setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $copy_net
+    foreach entry $moved {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    puts "ECO: leaf [$net getName] of [llength $sinks] registers split, [llength $moved] on $name"
+    incr split
+  }
+  global_connect
+  puts "ECO: $split leaves split"
+}
+
+# Repair setup in the first session by sizing and threshold voltage alone,
+# with the extracted parasitics, which stay valid for a resized cell: run
+# 021's routed top missed setup at SS by 18.4 ps on 8 endpoints from the
+# partitions' result pins into the collector, beside the dispatch head
+# gate's enable (75.2 ps). Buffering is left out, since a new net has no
+# extracted parasitics here.
+if { $step == "flow" } {
+  knn_eco_split_leaves $block $::env(KNN_ECO_LEAF_SINKS)
+  repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+  knn_report_slack "$step after the setup repair (estimated changes)"
+}
+
 # Repair hold with the setup margin kept. In shift mode only hold is
 # repaired: its setup checks are at 200 MHz.
 repair_timing -hold -hold_margin $::env(KNN_ECO_HOLD_MARGIN) -setup_margin 0 -verbose
@@ -159,7 +225,10 @@ set ::knn_route [expr {$changed > 0}]
 
 # Route the changed nets. The router can stop on a pin without an access
 # point far from any edit (DRT-1231); a second attempt then routes every
-# signal wire again along the kept guides.
+# signal wire again along the kept guides. With KNN_ECO_ROUTE = all every
+# signal wire is routed again from the start: on run 019's top the
+# incremental route's first pass took 45 minutes on 4 threads and left 872
+# violations, and its second 843.
 proc knn_drop_wires { block } {
   set dropped 0
   foreach net [$block getNets] {
@@ -170,7 +239,22 @@ proc knn_drop_wires { block } {
   }
   puts "ECO: routing all $dropped signal nets again"
 }
-for { set attempt 0 } { $::knn_route } { incr attempt } {
+set first_attempt [expr {[info exists ::env(KNN_ECO_ROUTE)] && $::env(KNN_ECO_ROUTE) == "all"}]
+if { $first_attempt && $::knn_route } {
+  knn_drop_wires $block
+  # Global routes afresh for every net: the incremental router gave none to
+  # the nets that the first session created, and the detailed router then
+  # left those 50 nets without wires on run 021 and reported no violation.
+  set args {}
+  if { [info exists ::env(GLOBAL_ROUTE_ARGS)] } {
+    set args $::env(GLOBAL_ROUTE_ARGS)
+  }
+  if { [info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE) } {
+    lappend args -resistance_aware
+  }
+  global_route -congestion_report_file $reports/7_eco_congestion.rpt {*}$args
+}
+for { set attempt $first_attempt } { $::knn_route } { incr attempt } {
   set failed [catch { detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1 } message]
   if { !$failed } {
     break
@@ -180,6 +264,11 @@ for { set attempt 0 } { $::knn_route } { incr attempt } {
     error $message
   }
   knn_drop_wires $block
+}
+set ::knn_check_wires_sourced 1
+source [file join [file dirname [info script]] check_wires.tcl]
+if { ![knn_check_wires $block] } {
+  error "ECO: nets without wires after routing"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
