@@ -100,32 +100,32 @@ and FF. The sign-off extracts its own parasitics for each corner again.
      - GDS
      -
      - ``build/flow/knn_top/results/6_final.gds``
-     - 152,743,468
-     - ``29d142ade6a2a326``
+     - 152,112,356
+     - ``8c4d431fcdd4f60a``
    * - ``knn_top``
      - routed netlist
      -
      - ``build/flow/knn_top/results/6_final.v``
-     - 5,742,959
-     - ``5440186c61dc4eec``
+     - 5,507,049
+     - ``15ab6f709da04385``
    * - ``knn_top``
      - SPEF
      - SS TT FF
      - ``build/flow/knn_top/results/6_final.spef``
-     - 54,572,110
-     - ``fffe942114f7e688``
+     - 52,708,880
+     - ``d636c75c08f287fc``
    * - ``knn_top``
      - final database
      -
      - ``build/flow/knn_top/results/6_final.odb``
-     - 174,854,444
-     - ``5bd36215bab80d49``
+     - 173,691,222
+     - ``9f9cbb5007551014``
    * - ``knn_top``
      - DEF
      -
      - ``build/flow/knn_top/results/6_final.def``
-     - 83,064,509
-     - ``9b208ef89a5e71c8``
+     - 82,443,741
+     - ``13ceea6a8049f696``
 
 .. end handoff_figures views
 
@@ -400,7 +400,7 @@ in a partition, measured from its M6 pins.
      - Worst point
    * - ``knn_top``
      - VDD
-     - 1.3081
+     - 1.3083
      - 2.2
      - 9.16 mV at u_part0 (96.552, 274.137)
    * - ``knn_top``
@@ -435,25 +435,25 @@ partition with the power of the partition's own run.
      - knn_top
      - knn_part
    * - total
-     - 523.4
+     - 523.9
      - 64.59
    * - internal
-     - 4.712
+     - 5.104
      - 31.27
    * - switching
-     - 1.877
+     - 1.98
      - 1.914
    * - leakage
-     - 0.09159
+     - 0.08735
      - 1.41
    * - clock
-     - 4.823
+     - 5.308
      - 2.494
    * - sequential
-     - 1.246
+     - 1.242
      - 2.915
    * - combinational
-     - 0.6105
+     - 0.6203
      - 0.9686
    * - macro
      - 516.7
@@ -462,7 +462,7 @@ partition with the power of the partition's own run.
      - 2.256e+04
      - 2.256e+04
 
-``knn_top``: 523.4 mW on the run test=workload, mode func, corner TT. ``knn_part``: 64.59 mW on the run test=workload, mode func, corner TT.
+``knn_top``: 523.9 mW on the run test=workload, mode func, corner TT. ``knn_part``: 64.59 mW on the run test=workload, mode func, corner TT.
 
 .. end handoff_figures power
 
@@ -498,25 +498,25 @@ uncertainty in its mode files.
      - ``core_clk``
      - ``core_clk``
      - ``func``, ``mbist``
-     - 732.6 to 625.0
-     - 583.7 to 491.1
-     - 503.0 to 413.2
+     - 737.1 to 628.9
+     - 586.6 to 490.6
+     - 502.3 to 408.9
      - 30 / 8
    * - ``knn_top``
      - ``hclk``
      - ``hclk``
      - ``func``, ``mbist``
-     - 163.1 to 186.7
-     - 125.0 to 141.4
-     - 103.3 to 116.0
+     - 164.8 to 186.7
+     - 126.6 to 141.4
+     - 104.8 to 115.8
      - 75 / 8
    * - ``knn_top``
      - ``scan_clk``
      - ``scan_clk``
      - ``shift``
-     - 446.5 to 663.5
-     - 343.8 to 516.2
-     - 283.6 to 428.6
+     - 448.2 to 648.0
+     - 345.2 to 504.4
+     - 284.6 to 419.6
      - 75 / 8
    * - ``knn_part``
      - ``core_clk``
@@ -665,7 +665,7 @@ lockup latches add no shift cycle.
      - ``knn_top`` chain 2
      - ``core_clock``
      - 892
-     - 24
+     - 23
    * - 3
      - ``knn_top`` chain 3
      - ``core_clock``
@@ -822,9 +822,9 @@ What was checked
 
 The tables below are generated (``make handoff-figures``) from the two
 sign-off reports in build/signoff: the partition's whole recorded run
-that gave SIGNOFF PASS and the top's whole recorded run on run 020
-(SIGNOFF OPEN: open on slack, clocks and electrical), both in run record
-020. The partition's release run (``--release``) also gave SIGNOFF PASS;
+that gave SIGNOFF PASS (run record 020) and the top's whole recorded run
+on run 021 (SIGNOFF OPEN: open on slack, clocks and electrical, run record
+021). The partition's release run (``--release``) also gave SIGNOFF PASS;
 the top has had no release run, and release 1.0 has not been made.
 
 .. begin handoff_figures checks
@@ -910,7 +910,7 @@ Verdicts: ``knn_top`` OPEN, ``knn_part`` PASS.
      - open, 38 of 45 items
      - pass, 54 of 54 items
    * - clocks
-     - open, 19 of 21 items
+     - open, 16 of 21 items
      - pass, 15 of 15 items
    * - electrical
      - open, 10 of 19 items
@@ -951,31 +951,31 @@ Verdicts: ``knn_top`` OPEN, ``knn_part`` PASS.
      - knn_top
      - knn_part
    * - Worst setup slack (ns)
-     - -0.1117
+     - -0.07522
      - 0.003568
    * - Worst hold slack (ns)
-     - -0.03211
+     - -0.01982
      - 0.01087
    * - Clock skew, own registers (ns)
-     - 0.2019
+     - 0.2002
      - 0.1002
    * - Port register skew (ns)
-     - 0.0548
+     - 0.0534
      - 0.04112
    * - Clock slew at TT (ps)
-     - 58.18
+     - 65.71
      - 39.59
    * - Die area (um2)
      - 2.887e+05
      - 2.406e+04
    * - Utilization (%)
-     - 69.86
+     - 69.84
      - 54.72
    * - Cells at synthesis
      - 20808
      - 36516
    * - Signal wire (um)
-     - 5.914e+05
+     - 5.885e+05
      - 2.653e+05
    * - Router violations
      - 0
@@ -984,7 +984,7 @@ Verdicts: ``knn_top`` OPEN, ``knn_part`` PASS.
      - 0
      - 0
    * - Power on the workload (mW)
-     - 523.4
+     - 523.9
      - 64.59
    * - Static drop, worst rail (%)
      - 1.308

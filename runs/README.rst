@@ -225,3 +225,12 @@ only; it is repaired after the tree.
      - 0
      - 0 router markers
      - core 841.536 x 336.960 um
+   * - `021 <021_top_gate_delay_eco.rst>`_
+     - knn_top
+     - delay above the clock gates, crossings into the bus registers delayed, slew margin 40% at global route; routed, whole sign-off (SIGNOFF OPEN); ECO stage routed but left its new nets unwired, not adopted
+     - -75.2
+     - -190.5
+     - -19.8 at FF in func; shift -16.3
+     - 0
+     - 0 router markers
+     - core 841.536 x 336.960 um

@@ -8,7 +8,7 @@ design = "design.json"
 
 [files]
 synth = "build/flow/knn_top/results/1_2_yosys.v"
-# the routed top; its ECO stage has not converged and no result reads it
+# the routed top; no result reads its ECO stage yet
 odb = "build/flow/knn_top/results/6_final.odb"
 gds = "build/flow/knn_top/results/6_final.gds"
 

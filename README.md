@@ -30,20 +30,26 @@ that the committed flow builds, whose views are the committed ones
 (runs/020), and a `signoff run --release` of it passes as well. The
 earlier signed-off partition (runs/013) is no longer built.
 
-The top is **not signed off**. Its latest build, run 020 (runs/020), is the
-committed flow's on the partition's committed views: each lockup latch sits
-on the scan input that it feeds, and a latch whose flop is clocked well
-after the next one is taken out after the tree. Its whole sign-off
-(`--record`, runs/signoff.csv) is SIGNOFF OPEN, 27 checks passing: open are setup by 111.7 ps
-from `qry_valid` into the dispatch head gate's enable (5 endpoints), hold
-at FF by 13.7 ps from the BIST fail stage into the controller (8), shift
-hold by 32.1 ps at SS (10, a crossing from the core clock to the bus
-clock), port skew by 4.8 ps (46 of 406 registers over 50 ps) and data
-slew on 6 pins (up to 380.5 ps). The lockup hops that run 019 missed by
-102 ps and the func hold at SS are met, and `levels` and `rebuilt` pass.
-Every miss stands in `signoff/pending` with its figure. The top's ECO
-stage, which would mend hold and slew on the routed database, does not
-converge yet (runs/020).
+The top is **not signed off**. Its latest build, run 021 (runs/021), is the
+committed flow's on the partition's committed views: the delay that the
+register balance gave every leaf behind a clock gate now sits above the
+gate, the crossings from core registers into bus registers carry three
+buffers each, and slew is repaired with 40% in hand after global routing.
+Its whole sign-off (`--record`, runs/signoff.csv) is SIGNOFF OPEN, 27
+checks passing: open are setup by 75.2 ps at SS (9 endpoints: `qry_valid`
+into the dispatch head gate's enable, and two partition result bits into
+the collector by up to 18.4 ps), hold at FF by 19.8 ps (12, inside the
+dispatch queues and the BIST fail stage), shift hold by 16.3 ps at SS (5,
+`haddr[5]` into a bus register), port skew by 3.4 ps (43 of 406 registers
+over 50 ps), clock slew by 5.7 ps at TT (14 pins of one leaf of 33
+registers) and data slew on 2 pins (up to 354.6 ps). The crossings into
+the bus registers that run 020 missed by 32.1 ps are met. Every miss
+stands in `signoff/pending` with its figure. The top's ECO stage now
+converges when it routes every wire again, and on run 021 it met hold in
+every mode and corner, clock slew and data slew, and left one setup
+endpoint (72.2 ps), but it left the 50 nets that its first session created
+without wires; the stage now routes every net globally afresh and fails on
+a net without a wire, and no result reads it yet (runs/021).
 
 **RTL freeze** is declared as of commit 63ffd0b's RTL. Since then one
 change has a report as its reason: the top's spine stage for the BIST fail
@@ -80,16 +86,16 @@ which adds no cycle to a BIST run. The outlines at freeze are:
 | `knn_part` SRAM read path | read register behind buffers only, shared by BIST | 640 of 640 bits | runs/020, `make signoff-read-path` |
 | `knn_part` gate-level BIST, clean and one stuck bit per macro | each faulty macro's bit alone, 30,000 cycles | 11 runs pass, 5,125 cycles | runs/020, `make bist-gate-part` |
 | `knn_top` outline | about 2.5:1 | die 845.856 x 341.280 um, core 841.536 x 336.960 um | runs/011 |
-| `knn_top` layout | routed, signed off | run 020: routed with 0 violations on M2 to M7, GDS written; sign-off setup -111.7 ps at SS (5 endpoints, `qry_valid` into the dispatch head gate's enable), hold met at SS in func and mbist and -13.7 ps at FF (8, the BIST fail stage into the controller), shift hold -32.1 ps at SS (10), port skew 54.8 ps (46 of 406 over 50), clock slew met (58.18 ps), data slew up to 380.5 ps (6 pins); structure, crossings, DRC, LVS, routing, drop, power, gatesim, mutants, levels, rebuilt and 16 more pass (27); 523.4 mW; SIGNOFF OPEN (slack, clocks, electrical). Run 019: setup -102.0 ps (lockup latches into the fail stage), port skew 65.9 ps, 8 slew pins | runs/020, runs/016, signoff/pending |
-| `knn_top` static IR drop | at most 2.2% | run 020: 1.308% VDD, 1.247% VSS; with the partition's 0.576% and 0.600%, 1.884% and 1.847% against 3%, at the points under 16 um bumps | runs/020 |
+| `knn_top` layout | routed, signed off | run 021: routed with 0 violations on M2 to M7, GDS written; sign-off setup -75.2 ps at SS (9 endpoints, the worst `qry_valid` into the dispatch head gate's enable), hold -19.8 ps at FF (12), shift hold -16.3 ps at SS (5), port skew 53.4 ps (43 of 406 over 50), clock slew 65.7 ps at TT (14 pins), data slew up to 354.6 ps (2 pins); structure, crossings, DRC, LVS, routing, drop, power, gatesim, mutants, levels, rebuilt and 16 more pass (27); 523.9 mW; SIGNOFF OPEN (slack, clocks, electrical). Run 020: setup -111.7 ps, hold -13.7 ps at FF, shift hold -32.1 ps, port skew 54.8 ps, clock slew met, 6 slew pins | runs/021, runs/020, signoff/pending |
+| `knn_top` static IR drop | at most 2.2% | run 021: 1.308% VDD, 1.247% VSS; with the partition's 0.576% and 0.600%, 1.884% and 1.847% against 3%, at the points under 16 um bumps | runs/021 |
 | Four-state reset simulation | no unknown control output | pass | `make reset-check` |
-| Flat timing across both levels, sign-off parasitics | 0 ps | run 020: setup at SS top -195.98 ps (250, `qry_valid` into the dispatch head gate: the flat sessions count budgets from both levels' mean), partition to top -0.66 ps (1), top to partition +69.57 ps; hold at SS top to partition -0.94 ps (1); hold at FF top -13.72 ps (8); shift hold at FF top -1.30 ps, at SS met. Run 019: top -136.15 ps, partition to top +73.63 ps | runs/020 |
-| Partition's worst hold at FF in flat timing | 0 ps | +12.32 ps (SRAM paths), +11.52 ps (registers) | runs/020 |
-| Partitions' mean insertion minus the top's, SS | | +102.36 ps (+17.89 ps at FF); run 019: +82.40 ps | runs/020 |
-| SLVT share of both levels | at most 35% | 19.10% | runs/020 |
-| Macro-to-BIST map | each macro on its fail bit | 80 of 80, through the fail stage | runs/020 |
-| Scan shift simulation, routed | every chain | 40 chains, 41,391 flops, 105 lockup latches in the top's chains, pass | runs/020 |
-| Gate-level BIST of the routed top over AHB-Lite | each faulty macro's bit alone, 30,000 cycles | clean and 10 fault runs pass, 5,141 cycles; swapped-bit copy rejected | runs/020, `make signoff-bist` |
+| Flat timing across both levels, sign-off parasitics | 0 ps | run 021: setup at SS top -163.15 ps (263, `qry_valid` into the dispatch head gate: the flat sessions count budgets from both levels' mean), partition to top -26.46 ps (9, a partition result bit into the collector), top to partition +54.90 ps; hold at SS top to partition -0.56 ps (1); hold at FF top -19.82 ps (12), top to partition -0.15 ps (1); shift hold at FF top -19.82 ps (8), at SS met. Run 020: top -195.98 ps, partition to top -0.66 ps, FF hold top -13.72 ps | runs/021 |
+| Partition's worst hold at FF in flat timing | 0 ps | +12.32 ps (SRAM paths), +11.52 ps (registers) | runs/021 |
+| Partitions' mean insertion minus the top's, SS | | +103.07 ps (+21.46 ps at FF); run 020: +102.36 ps | runs/021 |
+| SLVT share of both levels | at most 35% | 19.18% | runs/021 |
+| Macro-to-BIST map | each macro on its fail bit | 80 of 80, through the fail stage | runs/021 |
+| Scan shift simulation, routed | every chain | 40 chains, 41,391 flops, 104 lockup latches in the top's chains, pass | runs/021 |
+| Gate-level BIST of the routed top over AHB-Lite | each faulty macro's bit alone, 30,000 cycles | clean and 10 fault runs pass, 5,141 cycles; swapped-bit copy rejected | runs/021, `make signoff-bist` |
 
 The partition figures are from the whole `signoff run signoff/knn_part.toml
 --record` on the partition that the committed flow builds, which gave
