@@ -155,7 +155,7 @@ PART_ECO_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 part-eco: $(PART_ECO)/results/6_final.gds
 
 $(PART_STAMPS)/eco.sha: $(PART_RESULTS)/6_final.odb FORCE
-	$(call stamp_inputs,$(PART_FLOW) DONT_USE_CELLS='$(DONT_USE_PNR)',$(PART_CTS_VARS) KNN_ECO_ROUTE DONT_USE_CELLS,\
+	$(call stamp_inputs,$(PART_FLOW) DONT_USE_CELLS='$(DONT_USE_PNR)',$(PART_CTS_VARS) KNN_ECO_ROUTE KNN_ECO_SPLIT_LOADS DONT_USE_CELLS,\
 	  $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.spef $(SCRIPTS)/part_eco.tcl)
 
 $(PART_ECO)/results/6_1_fill.odb: $(PART_STAMPS)/eco.sha

@@ -98,3 +98,6 @@ export MIN_CLK_ROUTING_LAYER = M4
 # edits, when it routed only the changed nets, so every signal wire is
 # routed again along the kept guides.
 export KNN_ECO_ROUTE = all
+# A data net over a slew limit with more loads than this is split into
+# groups of at most this many loads, each on a copy of its driver
+export KNN_ECO_SPLIT_LOADS = 32

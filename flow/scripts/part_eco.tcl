@@ -67,12 +67,23 @@ puts "ECO: [llength $data_pins] pins over a limit at SS or FF"
 # listed, by one step of the same family and
 # threshold voltage. The resizer's own repair sees none of these pins,
 # because it estimates the nets from placement, so the drivers are taken
-# from the extracted timing.
+# from the extracted timing. A data net of more than KNN_ECO_SPLIT_LOADS
+# loads is split instead (below), since its slew is the wire's: in the
+# release build a BUFx12 drove 82 crossbar select pins over 34 x 16 um, and
+# sign-off read 323.6 ps at FF against 320; a BUFx16f read 320.1 ps and a
+# BUFx24 318.3 ps on the same extracted wire.
 set block [ord::get_db_block]
 set drivers [dict create]
+set split_nets [dict create]
 foreach name $data_pins {
-  set driver [[[sta::sta_to_db_pin [get_pins $name]] getNet] getFirstOutput]
-  dict set drivers [[$driver getInst] getName] [$driver getInst]
+  set net [sta::sta_to_db_pin [get_pins $name]]
+  set net [$net getNet]
+  set driver [$net getFirstOutput]
+  if { [llength [$net getITerms]] - 1 > $::env(KNN_ECO_SPLIT_LOADS) } {
+    dict set split_nets [$net getName] $net
+  } else {
+    dict set drivers [[$driver getInst] getName] [$driver getInst]
+  }
 }
 set channel [open $::env(KNN_ECO_CLOCK_DRIVERS)]
 foreach line [split [read $channel] "\n"] {
@@ -97,7 +108,7 @@ foreach inst [$block getInsts] {
 puts "ECO: $renamed cells renamed apart from their nets"
 
 # Hand the routed database on without edits when nothing is over a limit
-if { [dict size $drivers] == 0 } {
+if { [dict size $drivers] == 0 && [dict size $split_nets] == 0 } {
   puts "ECO: no pin over a limit, the routed database is handed on without edits"
   write_db $eco/6_1_fill.odb
   file copy -force $::env(RESULTS_DIR)/6_final.sdc $eco/6_1_fill.sdc
@@ -154,11 +165,93 @@ dict for {name inst} $drivers {
   incr upsized
 }
 puts "ECO: [dict size $drivers] drivers, $upsized upsized"
+
+# Split each listed net of many loads into groups of at most
+# KNN_ECO_SPLIT_LOADS loads along the longer side of the loads' box. The
+# group nearest the driver stays on it, and each other group gets a copy of
+# the driver at the group's centre, fed from the net.
+proc knn_split_net { block net limit index } {
+  set driver [[$net getFirstOutput] getInst]
+  set loads {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] != "INPUT" } {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads [list $iterm $x $y]
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set count [expr {([llength $loads] + $limit - 1) / $limit}]
+  set size [expr {([llength $loads] + $count - 1) / $count}]
+  set groups {}
+  for { set first 0 } { $first < [llength $loads] } { incr first $size } {
+    lappend groups [lrange $loads $first [expr {$first + $size - 1}]]
+  }
+  # The group whose centre lies nearest the driver keeps it
+  lassign [$driver getLocation] dx dy
+  set centres {}
+  set nearest 0
+  set best -1
+  foreach group $groups {
+    set x 0
+    set y 0
+    foreach entry $group {
+      incr x [lindex $entry 1]
+      incr y [lindex $entry 2]
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    if { $best < 0 || $distance < $best } {
+      set best $distance
+      set nearest [llength $centres]
+    }
+    lappend centres [list $x $y]
+  }
+  set copies {}
+  set position -1
+  foreach group $groups centre $centres {
+    if { [incr position] == $nearest } {
+      continue
+    }
+    set name knn_eco_split_[incr index]
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    $copy setLocation {*}$centre
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect $net
+    [$copy findITerm Y] connect $copy_net
+    foreach entry $group {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    lappend copies $name
+  }
+  puts "ECO: net [$net getName] of [llength $loads] loads split in [llength $groups], copies of [$driver getName] ([[$driver getMaster] getName]): $copies"
+  return $copies
+}
+
+set new_cells [dict create]
+dict for {name net} $split_nets {
+  foreach copy [knn_split_net $block $net $::env(KNN_ECO_SPLIT_LOADS) [dict size $new_cells]] {
+    dict set new_cells $copy 1
+  }
+}
+global_connect
+puts "ECO: [dict size $split_nets] nets split, [dict size $new_cells] buffers added"
 # Only the resized cells move: a neighbour shifted by the legalizer lost its
 # pins' access points in the router (DRT-1231) on an earlier run
 set held {}
 foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] == "PLACED" && ![dict exists $drivers [$inst getName]] } {
+  if { [$inst getPlacementStatus] == "PLACED" && ![dict exists $drivers [$inst getName]] \
+       && ![dict exists $new_cells [$inst getName]] } {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }

@@ -580,6 +580,7 @@ proc knn_split_wide_leaves { } {
   set span [expr {$::env(KNN_LEAF_SPAN) * [$block getDbUnitsPerMicron]}]
   set split 0
   set copies 0
+  set moved 0
   dict for {driver_name names} [knn_register_leaves] {
     set driver [$block findInst $driver_name]
     if { ![regexp {^BUF} [[$driver getMaster] getName]] } {
@@ -594,6 +595,27 @@ proc knn_split_wide_leaves { } {
     }
     set groups [knn_span_groups $pins $span]
     if { [llength $groups] < 2 } {
+      # A leaf within the span whose buffer stands more than the span from
+      # the sinks' centre gets its buffer moved there. In the release build
+      # the tree builder left an ingress leaf buffer 100 um east of its nine
+      # registers (pw_data, pw_ring at x = 31 to 41 um), whose wire gave
+      # 77.4 ps of clock slew at TT against 60 ps; its input net already
+      # ran to x = 40 um for another leaf. The tree builder's own buffers
+      # (clkbuf_*) move; its repeaters on long clock wires (wire*) stay.
+      set x 0
+      set y 0
+      foreach pin $pins {
+        set box [$pin getBBox]
+        incr x [$box xMin]
+        incr y [$box yMin]
+      }
+      set x [expr {$x / [llength $pins]}]
+      set y [expr {$y / [llength $pins]}]
+      lassign [$driver getLocation] dx dy
+      if { abs($x - $dx) + abs($y - $dy) > $span && [string match clkbuf_* $driver_name] } {
+        $driver setLocation $x $y
+        incr moved
+      }
       continue
     }
     incr split
@@ -632,7 +654,7 @@ proc knn_split_wide_leaves { } {
   }
   global_connect
   estimate_parasitics -placement
-  puts "Wide leaves: $split leaves over $::env(KNN_LEAF_SPAN) um split with $copies copies of their buffers"
+  puts "Wide leaves: $split leaves over $::env(KNN_LEAF_SPAN) um split with $copies copies of their buffers, $moved leaf buffers moved to their sinks"
 }
 
 # Delay the data of the core reset synchronizer's first stage by

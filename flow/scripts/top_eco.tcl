@@ -209,13 +209,23 @@ proc knn_eco_delay_port_gates { block early } {
   knn_report_port_skew "after the ECO (new nets without parasitics)" $names
 }
 
-# Move the driver of each clock gate's enable that misses setup next to its
-# gate, when the enable is its only load. Placement put the dispatch head
-# gate's enable logic (an OA22) 138 um east of the gate, beside the queue
-# logic that feeds two of its inputs, so qry_valid ran from the west edge
-# past the gate and back: -75.2 ps at SS in run 021 with 43 ps of wire into
-# the enable. The log gives the enable's slack in this session after the
-# move, and the sign-off's extraction judges it.
+# Move the logic that drives each clock gate's enable next to its gate,
+# when the enable misses setup and the logic drives nothing else.
+# Placement put the dispatch head gate's enable logic (an OA22) 138 um east
+# of the gate, beside the queue logic that feeds two of its inputs, so
+# qry_valid ran from the west edge past the gate and back: -75.2 ps at SS in
+# run 021 with 43 ps of wire into the enable. The enable is followed back
+# through the repeaters that feed only it, and those repeaters are taken
+# out: in the release build the OA22 reached the enable through two of them
+# (wire21462, wire21461), and moving the last repeater in place of the logic
+# left the enable at -48.9 ps (run record 023). The log gives the enable's
+# slack in this session after the move, and the sign-off's extraction
+# judges it.
+proc knn_eco_is_repeater { inst } {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match BUF* $master] && [$inst findITerm A] != "NULL"}]
+}
+
 proc knn_eco_move_enable_drivers { block limit } {
   set moved {}
   foreach gate [$block getInsts] {
@@ -231,19 +241,120 @@ proc knn_eco_move_enable_drivers { block limit } {
     if { $slack >= $limit } {
       continue
     }
+    set repeaters {}
     set driver [[$net getFirstOutput] getInst]
+    while { [knn_eco_is_repeater $driver] } {
+      set input [[$driver findITerm A] getNet]
+      if { $input == "NULL" || [$input getFirstOutput] == "NULL" || [llength [$input getITerms]] != 2 } {
+        break
+      }
+      lappend repeaters $driver
+      set driver [[$input getFirstOutput] getInst]
+    }
+    set removed {}
+    if { [llength $repeaters] > 0 } {
+      set logic_net [[[lindex $repeaters end] findITerm A] getNet]
+      $enable disconnect
+      $enable connect $logic_net
+      foreach repeater $repeaters {
+        set output [[$repeater findITerm Y] getNet]
+        lappend removed [$repeater getName]
+        odb::dbInst_destroy $repeater
+        if { [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0 } {
+          odb::dbNet_destroy $output
+        }
+      }
+    }
     lassign [$driver getLocation] from_x from_y
     lassign [$gate getLocation] x y
     $driver setLocation $x $y
     $driver setPlacementStatus PLACED
     lappend moved [$driver getName]
-    puts [format "ECO: enable driver %s of %s moved %.1f um, slack %.1f ps before, %.1f ps after" \
-      [$driver getName] [$gate getName] \
-      [expr {(abs($x - $from_x) + abs($y - $from_y)) / double([$block getDbUnitsPerMicron])}] $slack \
+    puts [format "ECO: enable driver %s (%s) of %s moved %.1f um, repeaters taken out: %s; slack %.1f ps before, %.1f ps after" \
+      [$driver getName] [[$driver getMaster] getName] [$gate getName] \
+      [expr {(abs($x - $from_x) + abs($y - $from_y)) / double([$block getDbUnitsPerMicron])}] \
+      [expr {[llength $removed] ? $removed : "none"}] $slack \
       [get_property [sta::find_pin [$gate getName]/ENA] slack_max]]
   }
   puts "ECO: [llength $moved] enable drivers moved"
   return $moved
+}
+
+# Take hold buffers out of the fan-in of each endpoint that misses setup by
+# less than KNN_ECO_SETUP_MARGIN ps, while the hold slack through each
+# buffer, less its delay at the fast corner, keeps the given margin. Hold
+# repair had put its buffers on shared inputs: in the release build
+# res_ready reached the collector's output gate through six of them (about
+# 170 ps at SS), and that enable missed setup by 28.5 ps and the collector's
+# stream registers by up to 10.4 ps, with 40 ps of hold slack left at FF on
+# the registers behind them (run record 023). A clock gate's enable has less
+# of the period than the gate's registers, since the gate sits above them in
+# the tree.
+proc knn_eco_path_hold_buffers { end } {
+  set names {}
+  foreach path [find_timing_paths -path_delay max -to $end] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin is_port] } {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      set name [get_full_name $inst]
+      if { [string match *hold* $name] && [get_property $pin direction] == "output" \
+           && [string match BUF* [get_property $inst ref_name]] } {
+        lappend names $name
+      }
+    }
+  }
+  return $names
+}
+
+proc knn_eco_unhold { limit margin } {
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -slack_max $limit -group_path_count 1000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set end [get_property $path endpoint]
+    lappend ends [list [get_full_name $end] $end [get_property $path slack]]
+  }
+  set taken {}
+  set rejected {}
+  foreach entry $ends {
+    lassign $entry end_name end before
+    set removed {}
+    while { 1 } {
+      set slack [get_property [lindex [find_timing_paths -path_delay max -to $end] 0] slack]
+      if { $slack >= $limit } {
+        break
+      }
+      set done 1
+      foreach name [knn_eco_path_hold_buffers $end] {
+        if { $name in $rejected } {
+          continue
+        }
+        set delay [expr {[get_property [get_pins $name/Y] arrival_min_rise] \
+                         - [get_property [get_pins $name/A] arrival_min_rise]}]
+        set hold [get_property [get_pins $name/Y] slack_min]
+        if { $hold - $delay < $margin } {
+          lappend rejected $name
+          continue
+        }
+        remove_buffers [get_cells $name]
+        lappend removed [format "%s (%.1f ps at FF, hold %.1f ps)" $name $delay $hold]
+        lappend taken $name
+        set done 0
+        break
+      }
+      if { $done } {
+        break
+      }
+    }
+    if { [llength $removed] > 0 } {
+      puts [format "ECO: %s, setup slack %.1f ps before, %.1f ps after; hold buffers taken out: %s" \
+        $end_name $before $slack [join $removed ", "]]
+    }
+  }
+  puts "ECO: [llength $taken] hold buffers taken out on the worst paths of [llength $ends] endpoints under $limit ps of setup slack"
+  return $taken
 }
 
 # Split each register leaf of more than KNN_ECO_LEAF_SINKS registers in
@@ -325,6 +436,7 @@ set moved {}
 if { $step == "flow" } {
   knn_eco_delay_port_gates $block $::env(KNN_ECO_PORT_EARLY)
   set moved [knn_eco_move_enable_drivers $block $::env(KNN_ECO_ENABLE_SLACK)]
+  knn_eco_unhold $::env(KNN_ECO_SETUP_MARGIN) [expr {$::env(KNN_ECO_HOLD_MARGIN) + 5}]
   knn_eco_split_leaves $block $::env(KNN_ECO_LEAF_SINKS)
   estimate_parasitics -placement
   repair_design -slew_margin $::env(KNN_ECO_SLEW_MARGIN) -verbose
@@ -337,9 +449,13 @@ if { $step == "flow" } {
   knn_report_slack "$step after the setup repair (estimated changes)"
 }
 
-# Repair hold with the setup margin kept. In shift mode only hold is
+# Repair hold while keeping KNN_ECO_SETUP_MARGIN ps of setup slack, since
+# the route moves setup by tens of ps: with no setup margin, the release
+# build's hold repair put two buffers on res_ready ahead of the collector,
+# which then missed setup after the route by up to 28.5 ps with 40 ps of
+# hold slack left at FF (run record 023). In shift mode only hold is
 # repaired: its setup checks are at 200 MHz.
-repair_timing -hold -hold_margin $::env(KNN_ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+repair_timing -hold -hold_margin $::env(KNN_ECO_HOLD_MARGIN) -setup_margin $::env(KNN_ECO_SETUP_MARGIN) -verbose
 knn_report_slack "$step after repair (estimated changes)"
 
 # Legalize only the new and resized cells, with every other cell held
