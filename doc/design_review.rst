@@ -288,15 +288,25 @@ collector paths of DR49 meet setup.
    * - DR51
      - The ECO stage moved the driver of the dispatch head gate's enable onto the gate, but on the release build that driver was a repeater (``wire21461``), not the logic, so the whole wire from the OA22 now ran ahead of the moved repeater (67 ps in it) and the enable went from -27.0 to -48.9 ps at SS.
      - high
-     - Not fixed: the stage should follow the enable back through repeaters to its logic cell and move that, or take the repeaters out.
-     - Run record 023, open in ``signoff/pending``
+     - The stage follows the enable back through the repeaters that feed only it, takes them out and moves the logic cell onto the gate (commit a7622be). On the release build's routed top, in a test session on the flow's SPEF, the OA22 moved 139.9 um with both repeaters taken out, and the enable went from -27.0 to +49.8 ps.
+     - Run record 024
    * - DR52
      - The partition ECO upsizes the driver of each pin over the slew limit by one step. On ``row_select[7]`` (a BUFx12 into 82 crossbar inputs) the slew is the wire's: 323.6 ps with BUFx12, 320.1 ps with BUFx16f, 318.3 ps with BUFx24 on the extracted parasitics.
      - medium
-     - Not fixed: such a net needs its loads split, or a slew margin in the repair before routing.
-     - Run record 023, open in ``signoff/pending``
+     - The partition ECO splits a data net over a slew limit with more than 32 loads (``KNN_ECO_SPLIT_LOADS``) into groups along the longer side of its loads' box, each group away from the driver on a copy of the driver at the group's centre (commit a7622be): net4629 went into three groups on two BUFx10 copies.
+     - Run record 024: ``electrical`` passes, worst data slew 309.3 ps at FF; the partition's whole run gives SIGNOFF PASS
    * - DR53
      - The ECO stage's fresh global route moved nets that the ECO had not touched onto other layers, so the slack that the first two sessions repaired against (the flow's SPEF) did not hold after the route, and the clock wires moved too.
      - high
      - Every net whose pins the ECO left alone keeps the flow's global route guides (``eco_guides.tcl``); only new and changed nets follow the fresh route.
      - Run record 023: the collector paths meet setup, and hold is met at SS and FF in flat timing (run 022: -20.16 ps at SS into the partitions); the two routes were not compared on one database
+   * - DR54
+     - The tree builder left the buffer of one ingress write-clock leaf 100 um east of its nine registers (x = 31 to 41 um), so the leaf's wire gave 77.4 ps of clock slew at TT against 60 ps. The tree stage's split of leaves wider than 50 um (run record 014) looks only at the spread of the sinks, which was 10 um here.
+     - medium
+     - The tree stage moves a tree buffer (``clkbuf_*``) of a register leaf within the leaf span onto its sinks' centre when it stands more than the span (50 um) from it (commit a7622be); the tree builder's repeaters (``wire*``) stay. On the release tree the rule moves 3 buffers.
+     - Run record 024
+   * - DR55
+     - The top ECO's hold repair ran with no setup margin, and on the release build it put two buffers on ``res_ready`` ahead of the collector, where the flow's hold repair had put four: after the route the collector's output gate enable missed setup by 28.5 ps and three stream registers by up to 10.4 ps, while 40 ps of hold slack was left at FF on the registers behind them.
+     - medium
+     - The ECO repairs hold keeping its setup margin (15 ps), and before its setup repair it takes hold buffers off the worst path of each endpoint under that margin while the hold slack through each, less its delay at FF, keeps 15 ps (commit a7622be).
+     - Run record 024

@@ -261,3 +261,12 @@ only; it is repaired after the tree.
      - 0
      - 0 router markers
      - core 841.536 x 336.960 um
+   * - `024 <024_split_and_tree.rst>`_
+     - knn_part
+     - ECO stage again on run 023's routed partition: net of 82 loads split on two driver copies; whole run recorded (SIGNOFF PASS)
+     - +18.0
+     - 0
+     - +6.4 at FF
+     - 0
+     - 0 router markers
+     - 22,711 core

@@ -1,0 +1,109 @@
+024: partition net split to SIGNOFF PASS; top rebuilt with the tree and ECO fixes
+==================================================================================
+
+Runs: the partition's ECO stage again on the release build's routed
+partition (run record 023) with commit a7622be, its views, and two whole
+runs ``signoff run signoff/knn_part.toml --record -j 7``; then the top's
+flow from synthesis on those views (``make top-eco TOP_CORES=8``), in the
+same build folder as run record 023, with the tree and ECO changes of the
+same commit.
+
+Changes, and why (commit a7622be)
+---------------------------------
+
+* Partition ECO: a data net over a slew limit with more than 32 loads
+  (``KNN_ECO_SPLIT_LOADS``) is split into groups of at most that many
+  loads along the longer side of its loads' box; the group nearest the
+  driver stays on it, and each other group gets a copy of the driver at
+  the group's centre. Run record 023's miss was the wire's (323.6 ps at FF
+  with BUFx12, 318.3 ps with BUFx24), so upsizing could not cure it (DR52).
+* Top tree stage: a register leaf within the 50 um leaf span whose tree
+  buffer (``clkbuf_*``) stands more than the span from its sinks' centre
+  gets that buffer moved onto the centre. The release build's worst clock
+  pins (77.4 ps at TT against 60 ps) hung on a BUFx24 100 um east of its
+  nine registers, whose spread was only 10 um, so the wide-leaf split did
+  not see it (DR54).
+* Top ECO: the enable of a clock gate that misses setup is followed back
+  through the repeaters that feed only it; they are taken out and the logic
+  cell moves onto the gate. In the release build the move took a repeater
+  and the enable got worse, -27.0 to -48.9 ps (DR51). Before the setup
+  repair, hold buffers come off the worst path of each endpoint under the
+  15 ps setup margin while the hold slack through each, less its delay at
+  FF, keeps 15 ps; and hold is repaired keeping the 15 ps setup margin in
+  place of none. The release build's ECO had put hold buffers on
+  ``res_ready`` ahead of the collector, whose gate enable and stream
+  registers then missed setup by up to 28.5 ps with 40 ps of hold slack
+  left at FF (DR55).
+
+Before the top's flow ran, the ECO changes were tried in test sessions on
+the release build's routed top (5_2_route.odb with the flow's SPEF, the
+ECO's first session cut short; not a flow run): the head gate's OA22
+moved 139.9 um with both repeaters taken out, and the enable went from
+-27.0 to +49.8 ps on those parasitics; the hold buffer step found no
+endpoint to help there, since the res_ready misses of the release build
+came from the ECO's own hold repair. On the release build's tree the leaf
+rule moves 3 buffers, among them the ingress leaf's.
+
+The partition
+-------------
+
+The ECO stage reran alone (its inputs' hashes: only the script and
+``KNN_ECO_SPLIT_LOADS`` changed): 12 pins over a limit at SS or FF, all on
+net4629; the net was split in three (``knn_eco_split_1`` and
+``knn_eco_split_2``, copies of ``place4630``, BUFx10), no driver upsized,
+and every signal net routed again (27 minutes on 8 threads); final report,
+GDS and views in 47 minutes from the start. The views' LEF, SDC files and
+pin list came out equal; the three Liberty views changed.
+
+The first whole run failed only on the pending row that the fix had made
+stale (``electrical``: nothing fails under ``knn_part:electrical``); the
+row went out, and ``signoff run signoff/knn_part.toml --record -j 7``
+gave **SIGNOFF PASS**, 29 checks passed, and wrote runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release build (run record 023)
+     - After the split (this run, recorded)
+   * - Verdict
+     - SIGNOFF FAIL (``electrical``)
+     - SIGNOFF PASS
+   * - Setup, SS
+     - +15.27 ps
+     - +18.00 ps (``u_ring_ctrl`` into an SRAM write data pin)
+   * - Hold, FF
+     - +6.95 ps
+     - +6.37 ps (``mbist_fail[9]`` output)
+   * - Data slew, worst
+     - 323.6 ps at FF, 7 pins over 320 ps
+     - 309.3 ps at FF (``g_engine[0].u_engine/_3549_/A``), none over
+   * - Clock slew at TT
+     - 59.55 ps
+     - 59.92 ps (limit 60 ps)
+   * - Port skew at SS
+     - 30.3 ps
+     - 29.9 ps
+   * - Static drop VDD / VSS
+     - 0.507% / 0.746%
+     - 0.507% / 0.748% (limit 0.8%)
+   * - Power on the workload, TT
+     - 64.61 mW
+     - 64.61 mW
+   * - Placed cells / cell area
+     - 41,247 / 5,292.29 um2
+     - 41,249 / 5,292.67 um2
+   * - Wire length
+     - 267,825 um
+     - 267,890 um
+
+The clock slew passes with 0.08 ps in hand: the split did not touch the
+tree, and the worst clock pin moved from 59.55 to 59.92 ps with the new
+route of the signal nets beside it. It is the partition's thinnest margin.
+
+On the signed-off netlist: scan shift passes (4 chains, 4,378 flops,
+``make scan-shift-part``), the SRAM read path check passes (640 of 640
+bits) and fails on its bad copy (``make read-path-part read-path-fails``),
+and the gate-level BIST passes its 11 runs in 5,125 cycles and rejects the
+swapped-bit copy and a 1,000-cycle limit (``make bist-gate-part
+bist-gate-fails``).

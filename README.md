@@ -28,12 +28,12 @@ Release 1.0 is the build described below (section Release 1.0): both
 levels rebuilt by `make signoff` from an empty build folder, with the
 `signoff run --release` of each level. Neither level is signed off in it.
 
-`knn_part` is **not signed off** in release 1.0: its release run passes
-29 checks and the record check (19 of 19 figures within 2% of run 020's),
-and misses data slew at FF on 7 pins by up to 3.6 ps (323.6 ps against
-320 ps), on one net that a BUFx12 drives to 82 loads. The partition of
-run 020, which gave SIGNOFF PASS, was built in another folder; the flow
-does not lay out the same partition in a folder at another path (runs/023).
+`knn_part` is **signed off**: after release 1.0 its ECO stage splits a
+net of many loads that is over a slew limit onto copies of its driver, and
+the whole `signoff run signoff/knn_part.toml --record` on the partition
+that the committed flow builds gives SIGNOFF PASS (29 checks) and recorded
+runs/signoff.csv (runs/024). In release 1.0 it missed data slew at FF on
+7 pins by up to 3.6 ps, on one net that a BUFx12 drove to 82 loads.
 
 The top is **not signed off**. Its release build (runs/023) is the
 committed flow's top on the release partition, after the ECO stage of
@@ -74,15 +74,15 @@ which adds no cycle to a BIST run. The outlines at freeze are:
 | Dispatch queue depth | smallest with 5% rate margin | 4 entries | runs/006 |
 | `knn_part` outline | | die 188.784 x 127.440 um, core 184.464 x 123.120 um | runs/009 |
 | `knn_part` utilization, routed | 53% at the outline | 53.7% | runs/012 |
-| `knn_part` sign-off | SIGNOFF PASS | release 1.0: `--release` gives SIGNOFF FAIL on data slew at FF alone (29 checks pass, `record` 19 of 19 within 2% of run 020); run 020: SIGNOFF PASS | runs/023, runs/020 |
-| `knn_part` setup / hold, routed, all modes and corners | 0 ps | release 1.0: +15.27 ps at SS / +6.95 ps at FF (run 020: +3.57 / +10.87) | runs/023 |
+| `knn_part` sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded; release 1.0: SIGNOFF FAIL on data slew at FF | runs/024, runs/023 |
+| `knn_part` setup / hold, routed, all modes and corners | 0 ps | +18.00 ps at SS / +6.37 ps at FF (release 1.0: +15.27 / +6.95) | runs/024 |
 | `knn_part` search step after the tree / routed | 0 ps | +24.06 ps / +12.98 ps, 1,308 hold buffers | runs/009 |
-| `knn_part` static IR drop | at most 0.8% | release 1.0: 0.746% VSS, 0.507% VDD (run 020: 0.600%, 0.576%) | runs/023 |
-| `knn_part` DRC, LVS, router markers | none | 0, pass, 0 | runs/023 |
-| `knn_part` clock slew at TT, data slew | 60 ps, 320 ps | release 1.0: 59.55 ps; 7 pins over 320 ps at FF, worst 323.6 ps (open; run 020: 39.59 ps, 290.1 ps) | runs/023, signoff/pending |
-| `knn_part` scan chains | 4 of at most 2,000 flops | 1,094 to 1,095, 42 lockup latches; shift simulation passes on the release netlist (4,378 flops) | runs/008, runs/023 |
-| `knn_part` SRAM read path | read register behind buffers only, shared by BIST | 640 of 640 bits | runs/023, `make signoff-read-path` |
-| `knn_part` gate-level BIST, clean and one stuck bit per macro | each faulty macro's bit alone, 30,000 cycles | 11 runs pass, 5,125 cycles | runs/023, `make bist-gate-part` |
+| `knn_part` static IR drop | at most 0.8% | 0.748% VSS, 0.507% VDD (release 1.0: 0.746%, 0.507%) | runs/024 |
+| `knn_part` DRC, LVS, router markers | none | 0, pass, 0 | runs/024 |
+| `knn_part` clock slew at TT, data slew | 60 ps, 320 ps | 59.92 ps; 309.3 ps at FF, none over (release 1.0: 59.55 ps; 7 pins over at FF, worst 323.6 ps) | runs/024 |
+| `knn_part` scan chains | 4 of at most 2,000 flops | 1,094 to 1,095, 42 lockup latches; shift simulation passes on the signed-off netlist (4,378 flops) | runs/008, runs/024 |
+| `knn_part` SRAM read path | read register behind buffers only, shared by BIST | 640 of 640 bits | runs/024, `make signoff-read-path` |
+| `knn_part` gate-level BIST, clean and one stuck bit per macro | each faulty macro's bit alone, 30,000 cycles | 11 runs pass, 5,125 cycles | runs/024, `make bist-gate-part` |
 | `knn_top` outline | about 2.5:1 | die 845.856 x 341.280 um, core 841.536 x 336.960 um | runs/011 |
 | `knn_top` layout | routed, signed off | release 1.0: the committed flow's top on the release partition after the ECO stage, routed with 0 violations, GDS written; sign-off setup -48.9 ps at SS (6 endpoints: `qry_valid` into the dispatch head gate's enable, `res_ready` into the collector), hold met in every mode and corner (+9.1 ps at FF), no data pin over 320 ps (worst 304.9 ps), port skew 39.5 ps; clock slew 77.4 ps at TT on 25 pins (open); `--release` SIGNOFF FAIL with 27 checks passed (DRC, LVS, routing, crossings, rebuilt and the rest). Run 022: setup -6.0 ps, hold -2.2 ps, 8 slew pins, clock slew 42.28 ps | runs/023, runs/022, signoff/pending |
 | `knn_top` static IR drop | at most 2.2% | run 022: 1.308% VDD, 1.247% VSS; with the partition's, 1.884% and 1.847% against 3%. Release 1.0 read 0.404% with the partitions' current left out (its `levels` check fails), so it is not the block's figure | runs/022, runs/023 |
@@ -97,7 +97,7 @@ which adds no cycle to a BIST run. The outlines at freeze are:
 
 The partition figures are from the whole `signoff run signoff/knn_part.toml
 --record` on the partition that the committed flow builds, which gave
-SIGNOFF PASS and recorded runs/signoff.csv (runs/020).
+SIGNOFF PASS and recorded runs/signoff.csv (runs/024).
 
 The bench figures come from `signoff run signoff/knn_top.toml --only
 lock,design,bench` on the committed RTL.
@@ -125,9 +125,10 @@ Both `--release` runs fail, and cannot pass until these items are
 closed. Each stands in `signoff/pending` with its figure:
 
 - `knn_part` data slew at FF: 7 pins at up to 323.6 ps against 320 ps.
-  This miss is new in the release build (run 020's partition, built in
-  another folder, passed at 290.1 ps) and has had no attempt yet; a larger
-  driver does not cure it (runs/023).
+  This miss was new in the release build (run 020's partition, built in
+  another folder, passed at 290.1 ps); a larger driver does not cure it
+  (runs/023). Closed after the release: the ECO splits the net, and the
+  partition's whole run gives SIGNOFF PASS (runs/024).
 - `knn_top` setup at SS: -48.9 ps, 6 endpoints, after the closure runs of
   run records 013 to 023 (best: -6.0 ps, run 022).
 - `knn_top` clock slew at TT: 77.4 ps on 25 pins of one ingress leaf
