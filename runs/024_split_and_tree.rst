@@ -107,3 +107,54 @@ bits) and fails on its bad copy (``make read-path-part read-path-fails``),
 and the gate-level BIST passes its 11 runs in 5,125 cycles and rejects the
 swapped-bit copy and a 1,000-cycle limit (``make bist-gate-part
 bist-gate-fails``).
+
+The top
+-------
+
+``make top-eco TOP_CORES=8`` ran the top from synthesis on the new
+partition views (their Liberty views changed, so every stage's inputs
+did), in the build folder of run record 023: synthesis to the placed
+database in 9 minutes, the tree stage 5 minutes, global route 19 minutes,
+detailed route 87 minutes (11,044 violations after the first pass, 0 at
+the end), final report 19 minutes.
+
+* Tree stage: 21 leaves wider than 50 um split with 29 copies of their
+  buffers, and 3 leaf buffers moved onto their sinks. On the flow's routed
+  top, at TT with the flow's SPEF (an own query of every register clock
+  pin, not sign-off), the worst clock pin reads 60.02 ps (2 pins over
+  60 ps), on the 33-register leaf of ``u_dispatch/g_queue[2].out_clock``
+  that the ECO stage splits; the ingress leaf of run record 023 is no
+  longer among the five worst.
+* After the global route's repair the worst setup at SS on the
+  global route's estimates was -85.9 ps, at the dispatch head gate's
+  enable; the flow's final report read -61.5 ps there (``qry_valid`` into
+  ``u_dispatch/u_head_gate/u_icg``), and -27.9 ps and less at three other
+  gates' enables from ``u_mbist_ctrl/flush``.
+
+The ECO stage's first session (SPEF of the flow's route): setup -75.0 ps,
+hold -13.6 ps. Its edits: two buffers above the ingress head gate (70 of
+71 registers port registers, 41.9 ps before the mean at SS); the head
+gate's enable logic (``u_dispatch/_19547_``, an OA22x2, no repeater
+between it and the gate in this build) moved 140.3 um onto the gate; no
+hold buffer met the rule for removal on the worst paths of the 15
+endpoints under 15 ps; one leaf of 33 registers split (17 on the copy);
+slew repair 53 buffers on 38 nets; setup repair resized 33 cells; hold
+repair with the 15 ps setup margin inserted 27 buffers (run record 023:
+192), and 8 more in the shift session. The session's last estimate read
+-95.3 ps at the head gate's enable: the moved OA22 now drives the gate
+directly, but two of its inputs come from an AND3 and a BUFx2 that stood
+beside it, 140 um away.
+
+Test sessions on this build's routed top while the ECO routed (own
+sessions, every net estimated from placement, not the flow): with the OA22
+at 0, 1/4, 2/4, 3/4 and all of the way to the gate the enable read -219.8,
+-204.3, -215.7, -234.1 and -258.2 ps. Those estimates lie far below the
+extracted -75.0 ps for the same placement, but they order the places: the
+gate is the worst of them, and the best gains about 15 ps. The flow's
+report shows why: the OA22x2 drives 27.5 fF over 140 um (124 ps of slew,
+63.6 ps of cell delay and 38.7 ps of wire into the enable), and the gate's
+clock pin sits about 290 ps ahead of the mean port register clock at SS,
+since three to five tree levels and the balance's delay buffers hang below
+it. Neither moving the logic nor sizing closes that; a buffered enable wire
+and a shallower tree below the head gate are the next candidates. The
+stage was not restarted with the trial placement.
