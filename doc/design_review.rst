@@ -10,7 +10,8 @@ and from the first clock tree of the one-engine partition. Rows DR26 to DR37
 come from the review of the first full pass of both levels (run record 012),
 and rows DR38 to DR49 from the closure runs of the top (run records 014,
 016, 020, 021 and 022). Rows DR50 to DR53 come from the release build of
-both levels (run record 023).
+both levels (run record 023), and rows DR54 to DR58 from the partition's
+net split and the top rebuilt on it (run record 024).
 
 On the release commit (run record 023) the release runs of both levels ran
 the bench, coverage, mutants, structure, crossings, timing in every mode
@@ -25,6 +26,12 @@ enable, DR51) and flat setup at SS (DR36). A row whose cover names an
 earlier run record names the run that first showed its fix; on the
 release build the data slew of DR45 passes (no pin over 320 ps) and the
 collector paths of DR49 meet setup.
+
+After the release (run record 024) the partition's whole run gives SIGNOFF
+PASS (DR26, DR41 and DR52 closed there), and the quick timing run of the
+top rebuilt on it passes ``clocks`` (DR27, DR47, DR54) and meets setup on
+``qry_valid`` and ``res_ready`` (DR51, DR55); it misses setup on the flush
+net (DR56), hold at SS (DR57) and data slew on two pins (DR58).
 
 .. list-table::
    :header-rows: 1
@@ -288,8 +295,8 @@ collector paths of DR49 meet setup.
    * - DR51
      - The ECO stage moved the driver of the dispatch head gate's enable onto the gate, but on the release build that driver was a repeater (``wire21461``), not the logic, so the whole wire from the OA22 now ran ahead of the moved repeater (67 ps in it) and the enable went from -27.0 to -48.9 ps at SS.
      - high
-     - The stage follows the enable back through the repeaters that feed only it, takes them out and moves the logic cell onto the gate (commit a7622be). On the release build's routed top, in a test session on the flow's SPEF, the OA22 moved 139.9 um with both repeaters taken out, and the enable went from -27.0 to +49.8 ps.
-     - Run record 024
+     - The stage follows the enable back through the repeaters that feed only it, takes them out and moves the logic cell onto the gate (commit a7622be).
+     - Run record 024 (quick timing run of the rebuilt top): ``qry_valid`` into the head gate no longer misses; the gate's enable misses by 10.9 ps at SS from ``u_mbist_ctrl/flush``, open in ``signoff/pending``
    * - DR52
      - The partition ECO upsizes the driver of each pin over the slew limit by one step. On ``row_select[7]`` (a BUFx12 into 82 crossbar inputs) the slew is the wire's: 323.6 ps with BUFx12, 320.1 ps with BUFx16f, 318.3 ps with BUFx24 on the extracted parasitics.
      - medium
@@ -304,9 +311,24 @@ collector paths of DR49 meet setup.
      - The tree builder left the buffer of one ingress write-clock leaf 100 um east of its nine registers (x = 31 to 41 um), so the leaf's wire gave 77.4 ps of clock slew at TT against 60 ps. The tree stage's split of leaves wider than 50 um (run record 014) looks only at the spread of the sinks, which was 10 um here.
      - medium
      - The tree stage moves a tree buffer (``clkbuf_*``) of a register leaf within the leaf span onto its sinks' centre when it stands more than the span (50 um) from it (commit a7622be); the tree builder's repeaters (``wire*``) stay. On the release tree the rule moves 3 buffers.
-     - Run record 024
+     - Run record 024 (quick timing run of the rebuilt top): clock slew 40.0 ps at TT, ``clocks`` passes
    * - DR55
      - The top ECO's hold repair ran with no setup margin, and on the release build it put two buffers on ``res_ready`` ahead of the collector, where the flow's hold repair had put four: after the route the collector's output gate enable missed setup by 28.5 ps and three stream registers by up to 10.4 ps, while 40 ps of hold slack was left at FF on the registers behind them.
      - medium
      - The ECO repairs hold keeping its setup margin (15 ps), and before its setup repair it takes hold buffers off the worst path of each endpoint under that margin while the hold slack through each, less its delay at FF, keeps 15 ps (commit a7622be).
-     - Run record 024
+     - Run record 024 (quick timing run of the rebuilt top): ``res_ready`` into the collector's output gate +55.7 ps and into its stream registers +82.7 ps and more at SS; the ECO took 27 + 8 hold buffers (release build 192 + 5). New hold misses at SS in the same run (``scan_in[36]`` into a partition scan input, -35.7 ps; ``hwrite`` in shift, -12.0 ps) are open in ``signoff/pending``, their cause not yet read
+   * - DR56
+     - In the rebuilt top (run record 024) ``u_mbist_ctrl/flush`` reaches the dispatch gates' enables through six placement buffers and a chain of five single-load rebuffer cells (about 75 ps), and three enables miss setup at SS by up to 29.2 ps.
+     - high
+     - Not fixed: take single-load rebuffer chains off the failing paths in the ECO stage, or give the flush net a planned buffer tree.
+     - Run record 024, open in ``signoff/pending``
+   * - DR57
+     - In the rebuilt top hold misses at SS and TT but not at FF: ``scan_in[36]`` into ``u_part7/scan_in[0]`` by 35.7 ps at SS in func and mbist (one input buffer between them), and ``hwrite`` into ``u_regs/read_id`` by 12.0 ps at SS in shift. The release build met both.
+     - high
+     - Not fixed; the cause is not yet read.
+     - Run record 024, open in ``signoff/pending``
+   * - DR58
+     - In the rebuilt top two data pins read over 320 ps in every mode and corner (``wire21242/A`` 336.7 ps at SS, ``wire21963/A`` 331.5 ps), inputs of BUFx16f repeaters.
+     - medium
+     - Not fixed; the cause is not yet read.
+     - Run record 024, open in ``signoff/pending``

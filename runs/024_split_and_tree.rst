@@ -158,3 +158,49 @@ since three to five tree levels and the balance's delay buffers hang below
 it. Neither moving the logic nor sizing closes that; a buffered enable wire
 and a shallower tree below the head gate are the next candidates. The
 stage was not restarted with the trial placement.
+
+After the stage the flow's final report read -29.3 ps at SS, on
+``u_mbist_ctrl/flush`` into gate enables, and -10.9 ps at the head gate's
+enable, from the same register; ``qry_valid`` was no longer among the
+worst paths.
+
+``signoff run signoff/knn_top.toml --only timing,crossings -j 7 --out
+build/signoff/knn_top_quick`` (7 minutes) on the ECO's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.0 (run record 023)
+     - This build
+   * - Setup, func and mbist, SS
+     - -48.9 ps, 6 endpoints (``qry_valid`` into the head gate, ``res_ready`` into the collector)
+     - -29.2 ps, 4 endpoints: ``u_mbist_ctrl/flush`` into ``u_dispatch/g_queue[4].u_out_gate``, ``g_queue[3]`` and the head gate (-10.9 ps)
+   * - ``res_ready`` into the collector, SS
+     - -28.5 ps (output gate), -10.4 ps (stream registers)
+     - +55.7 ps, +82.7 ps
+   * - Hold
+     - met in every mode (+9.1 ps at FF)
+     - FF met (+3.5 ps); SS -35.7 ps and TT -14.2 ps in func and mbist (``scan_in[36]`` into ``u_part7/scan_in[0]``, 3 endpoints); shift SS -12.0 ps (``hwrite`` into ``u_regs/read_id``, 3)
+   * - Clock slew, TT
+     - 77.4 ps, 25 pins
+     - 40.0 ps, none over
+   * - Port skew, SS
+     - 39.5 ps
+     - 48.4 ps (limit 50)
+   * - Data slew
+     - none over (304.9 ps)
+     - 2 pins over 320 ps: ``wire21242/A`` 336.7 ps at SS, ``wire21963/A`` 331.5 ps
+
+``crossings`` passes. The flush path (DR56): from the flush register six
+BUFx12f placement buffers, then five BUFx6f rebuffer cells in series with
+one load each (about 75 ps), then the OR tree of the dispatch gates'
+enables. The hold misses at SS (DR57) and the two slew pins (DR58) are new
+in this build; their causes were not read in this session.
+
+The views of this build (the top's three Liberty views, its scan chain
+map and the manifest changed; the LEF, SDC files, pin list and BIST map
+came out equal) were copied into views/. In signoff/pending the clocks row
+went (it passes), the levels row went (the partition's own run now gives
+SIGNOFF PASS on its GDS), the slack row took the figures above and an
+electrical row was added.

@@ -35,19 +35,16 @@ that the committed flow builds gives SIGNOFF PASS (29 checks) and recorded
 runs/signoff.csv (runs/024). In release 1.0 it missed data slew at FF on
 7 pins by up to 3.6 ps, on one net that a BUFx12 drove to 82 loads.
 
-The top is **not signed off**. Its release build (runs/023) is the
-committed flow's top on the release partition, after the ECO stage of
-commit 59f34ff, which now repairs slew after its edits with 40% in hand,
-repairs setup to 15 ps and hold to 10 ps of margin, and keeps the flow's
-global route guides on every net that it leaves alone. Hold is met in
-every mode and corner, no data pin is over the slew limit, port skew
-passes (39.5 ps) and the partition result paths into the collector, the
-misses of run 022, now meet setup. Open are setup by 48.9 ps at SS
-(6 endpoints: `qry_valid` into the dispatch head gate's enable, where the
-ECO moved a repeater rather than the enable's logic onto the gate, and
-`res_ready` into the collector), clock slew at TT (77.4 ps on 25 pins of
-one ingress leaf, from the tree stage) and flat timing across the levels.
-Every miss stands in `signoff/pending` with its figure.
+The top is **not signed off**. It was rebuilt on the signed-off partition
+with the tree and ECO changes of commit a7622be (runs/024). Its quick
+timing run (`--only timing,crossings`) passes clock slew (40.0 ps at TT,
+77.4 ps in release 1.0) and port skew (48.4 ps), and `qry_valid` and
+`res_ready`, release 1.0's setup misses, now meet setup. Open are setup by
+29.2 ps at SS (4 endpoints, `u_mbist_ctrl/flush` into clock gate enables,
+through a chain of rebuffer cells), hold at SS and TT (-35.7 ps, a scan
+input into a partition; -12.0 ps in shift), data slew on 2 pins (336.7 ps)
+and flat timing across the levels. Every miss stands in `signoff/pending`
+with its figure.
 
 **RTL freeze** is declared as of commit 63ffd0b's RTL. Since then one
 change has a report as its reason: the top's spine stage for the BIST fail
@@ -84,7 +81,7 @@ which adds no cycle to a BIST run. The outlines at freeze are:
 | `knn_part` SRAM read path | read register behind buffers only, shared by BIST | 640 of 640 bits | runs/024, `make signoff-read-path` |
 | `knn_part` gate-level BIST, clean and one stuck bit per macro | each faulty macro's bit alone, 30,000 cycles | 11 runs pass, 5,125 cycles | runs/024, `make bist-gate-part` |
 | `knn_top` outline | about 2.5:1 | die 845.856 x 341.280 um, core 841.536 x 336.960 um | runs/011 |
-| `knn_top` layout | routed, signed off | release 1.0: the committed flow's top on the release partition after the ECO stage, routed with 0 violations, GDS written; sign-off setup -48.9 ps at SS (6 endpoints: `qry_valid` into the dispatch head gate's enable, `res_ready` into the collector), hold met in every mode and corner (+9.1 ps at FF), no data pin over 320 ps (worst 304.9 ps), port skew 39.5 ps; clock slew 77.4 ps at TT on 25 pins (open); `--release` SIGNOFF FAIL with 27 checks passed (DRC, LVS, routing, crossings, rebuilt and the rest). Run 022: setup -6.0 ps, hold -2.2 ps, 8 slew pins, clock slew 42.28 ps | runs/023, runs/022, signoff/pending |
+| `knn_top` layout | routed, signed off | rebuilt on the signed-off partition (runs/024): routed with 0 violations after the ECO stage, GDS written; quick timing run: setup -29.2 ps at SS (4 endpoints, `u_mbist_ctrl/flush` into clock gate enables), hold -35.7 ps at SS (a scan input into a partition) and met at FF (+3.5 ps), 2 data pins over 320 ps (336.7 ps), clock slew 40.0 ps at TT, port skew 48.4 ps (open items in pending). Release 1.0: setup -48.9 ps, hold met, clock slew 77.4 ps; `--release` SIGNOFF FAIL with 27 checks passed | runs/024, runs/023, signoff/pending |
 | `knn_top` static IR drop | at most 2.2% | run 022: 1.308% VDD, 1.247% VSS; with the partition's, 1.884% and 1.847% against 3%. Release 1.0 read 0.404% with the partitions' current left out (its `levels` check fails), so it is not the block's figure | runs/022, runs/023 |
 | Four-state reset simulation | no unknown control output | pass | `make reset-check` |
 | Flat timing across both levels, sign-off parasitics | 0 ps | release 1.0: setup at SS top -120.00 ps (140 endpoints, `qry_valid` into the dispatch head gate's enable: the flat sessions count port budgets from both levels' mean), partition to top -3.87 ps (4, a partition result bit into the collector), top to partition +42.90 ps; hold met at SS and FF in every class (worst +9.07 ps at FF, top); shift met. Run 022: top -81.69 ps, partition to top -14.30 ps, hold at SS top to partition -20.16 ps | runs/023 |
