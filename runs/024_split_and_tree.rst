@@ -204,3 +204,8 @@ came out equal) were copied into views/. In signoff/pending the clocks row
 went (it passes), the levels row went (the partition's own run now gives
 SIGNOFF PASS on its GDS), the slack row took the figures above and an
 electrical row was added.
+
+Pictures
+--------
+
+.. image:: images/knn_top_routed_024.png

@@ -270,3 +270,12 @@ only; it is repaired after the tree.
      - 0
      - 0 router markers
      - 22,711 core
+   * - `024 <024_split_and_tree.rst>`_ b
+     - knn_top
+     - rebuilt on that partition with the tree and ECO fixes; quick timing run (clock slew passes; setup, hold at SS and 2 slew pins open)
+     - -29.2
+     - -70.5
+     - -35.7 at SS (scan input into a partition); FF met
+     - 0
+     - 0 router markers
+     - core 841.536 x 336.960 um
