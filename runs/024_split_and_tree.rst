@@ -209,3 +209,63 @@ Pictures
 --------
 
 .. image:: images/knn_top_routed_024.png
+
+Tests and checks across the levels on this build
+------------------------------------------------
+
+On the ECO's netlist of the top and the signed-off partition: the scan
+shift simulation passes (40 chains, 41,391 flops, 105 lockup latches in
+the top's chains; ``tests/scan_shift/run.sh --level top``), and ``make
+bist-gate-signoff`` passes: the clean run and the ten fault runs each set
+exactly the faulty macros' bits in 5,141 cycles, and the copy with two
+fail bits swapped and a 1,000-cycle limit are rejected.
+
+``make checks PART_RUN=build/signoff/knn_part
+TOP_RUN=build/signoff/knn_top_quick`` (the partition's recorded SIGNOFF
+PASS run and the top's quick run): BIST map 80 of 80, SLVT share 19.28% of
+both levels, and flat timing FAIL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.0 (run record 023)
+     - This build
+   * - Setup at SS, top
+     - -120.00 ps (140), ``qry_valid`` into the head gate
+     - -29.25 ps (7), ``u_mbist_ctrl/flush`` into gate enables
+   * - Setup at SS, partition to top
+     - -3.87 ps (4)
+     - +2.36 ps
+   * - Setup at SS, top to partition
+     - +42.90 ps
+     - +62.54 ps
+   * - Hold at SS, every class
+     - met
+     - met (top to partition +8.85 ps, top +4.32 ps)
+   * - Hold at FF, every class
+     - met (+9.07 ps, top)
+     - met (+3.49 ps, top; top to partition +13.13 ps)
+   * - Shift hold at FF, top
+     - met
+     - -4.01 ps (7), ``hwrite`` into ``u_regs/read_id``
+   * - Partitions' mean insertion minus the top's, SS / FF
+     - +84.62 / +9.64 ps
+     - +100.77 / +19.12 ps
+   * - Partition's own worst hold at FF in flat timing
+     - +13.51 ps (registers), +14.97 ps (SRAM paths)
+     - +14.56 ps (registers), +14.92 ps (SRAM paths)
+
+Flat timing finds the hold from ``scan_in[36]`` into ``u_part7`` met at SS
+(top to partition +8.85 ps), where the top's sign-off, which reads the
+partition's Liberty view (183.6 ps of hold time at that pin at SS), finds
+-35.7 ps: the view is pessimistic there against both netlists. Shift
+hold from ``hwrite`` misses in both.
+
+What was not run
+----------------
+
+* The top's whole sign-off on this build had started when this record was
+  written; its verdict is not in this record.
+* The cause of the two slew pins (DR58) and of the shift hold miss on
+  ``hwrite`` was not read.
