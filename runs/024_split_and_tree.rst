@@ -262,10 +262,24 @@ partition's Liberty view (183.6 ps of hold time at that pin at SS), finds
 -35.7 ps: the view is pessimistic there against both netlists. Shift
 hold from ``hwrite`` misses in both.
 
+Whole run of the top
+--------------------
+
+``signoff run signoff/knn_top.toml -j 7`` on this build (views and pending
+of commit 6eab483; not ``--record``, since the run fails): **SIGNOFF
+FAIL**, 28 checks passed, among them ``levels`` (the partition's own run
+says PASS on its GDS), DRC (258 rules, no marker), LVS, routing, rebuilt
+(10 of 10), clocks, crossings, gatesim, mutants, power and ir; open
+``slack`` and ``electrical`` (the items above, in signoff/pending); failed
+``record``, 18 of 20: setup -29.2 ps and hold -35.7 ps against run 022's
+-6.0 ps and -2.2 ps (beyond 20 ps). With ``levels`` passing, the power
+again counts the eight partitions: 523.74 mW (run 022: 523.77 mW), and the
+top's static drop is 1.309% on VDD and 1.248% on VSS (limit 2.2%); with
+the partition's own 0.507% and 0.748%, the two levels' drops add up to
+1.816% on VDD and 1.996% on VSS, against 3% per rail.
+
 What was not run
 ----------------
 
-* The top's whole sign-off on this build had started when this record was
-  written; its verdict is not in this record.
 * The cause of the two slew pins (DR58) and of the shift hold miss on
   ``hwrite`` was not read.

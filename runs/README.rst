@@ -272,7 +272,7 @@ only; it is repaired after the tree.
      - 22,711 core
    * - `024 <024_split_and_tree.rst>`_ b
      - knn_top
-     - rebuilt on that partition with the tree and ECO fixes; quick timing run (clock slew passes; setup, hold at SS and 2 slew pins open)
+     - rebuilt on that partition with the tree and ECO fixes; whole run SIGNOFF FAIL, 28 checks pass (levels, DRC, LVS, clocks); setup, hold at SS and 2 slew pins open
      - -29.2
      - -70.5
      - -35.7 at SS (scan input into a partition); FF met

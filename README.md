@@ -43,8 +43,11 @@ timing run (`--only timing,crossings`) passes clock slew (40.0 ps at TT,
 29.2 ps at SS (4 endpoints, `u_mbist_ctrl/flush` into clock gate enables,
 through a chain of rebuffer cells), hold at SS and TT (-35.7 ps, a scan
 input into a partition; -12.0 ps in shift), data slew on 2 pins (336.7 ps)
-and flat timing across the levels. Every miss stands in `signoff/pending`
-with its figure.
+and flat timing across the levels. Its whole `signoff run` gives SIGNOFF
+FAIL with 28 checks passed, among them DRC, LVS and `levels`; with the
+partitions counted again the top draws 523.7 mW, and the two levels' static
+drops add up to 1.816% on VDD and 1.996% on VSS against 3%. Every miss
+stands in `signoff/pending` with its figure.
 
 **RTL freeze** is declared as of commit 63ffd0b's RTL. Since then one
 change has a report as its reason: the top's spine stage for the BIST fail
@@ -81,16 +84,16 @@ which adds no cycle to a BIST run. The outlines at freeze are:
 | `knn_part` SRAM read path | read register behind buffers only, shared by BIST | 640 of 640 bits | runs/024, `make signoff-read-path` |
 | `knn_part` gate-level BIST, clean and one stuck bit per macro | each faulty macro's bit alone, 30,000 cycles | 11 runs pass, 5,125 cycles | runs/024, `make bist-gate-part` |
 | `knn_top` outline | about 2.5:1 | die 845.856 x 341.280 um, core 841.536 x 336.960 um | runs/011 |
-| `knn_top` layout | routed, signed off | rebuilt on the signed-off partition (runs/024): routed with 0 violations after the ECO stage, GDS written; quick timing run: setup -29.2 ps at SS (4 endpoints, `u_mbist_ctrl/flush` into clock gate enables), hold -35.7 ps at SS (a scan input into a partition) and met at FF (+3.5 ps), 2 data pins over 320 ps (336.7 ps), clock slew 40.0 ps at TT, port skew 48.4 ps (open items in pending). Release 1.0: setup -48.9 ps, hold met, clock slew 77.4 ps; `--release` SIGNOFF FAIL with 27 checks passed | runs/024, runs/023, signoff/pending |
-| `knn_top` static IR drop | at most 2.2% | run 022: 1.308% VDD, 1.247% VSS; with the partition's, 1.884% and 1.847% against 3%. Release 1.0 read 0.404% with the partitions' current left out (its `levels` check fails), so it is not the block's figure | runs/022, runs/023 |
+| `knn_top` layout | routed, signed off | rebuilt on the signed-off partition (runs/024): routed with 0 violations after the ECO stage, GDS written; whole run SIGNOFF FAIL with 28 checks passed (DRC, LVS, levels, clocks, routing, crossings, power, ir and the rest); open: setup -29.2 ps at SS (4 endpoints, `u_mbist_ctrl/flush` into clock gate enables), hold -35.7 ps at SS (a scan input into a partition; met at FF, +3.5 ps), 2 data pins over 320 ps (336.7 ps); failed `record` on those slacks. Clock slew 40.0 ps at TT, port skew 48.4 ps. Release 1.0: setup -48.9 ps, hold met, clock slew 77.4 ps; `--release` SIGNOFF FAIL with 27 checks passed | runs/024, runs/023, signoff/pending |
+| `knn_top` static IR drop | at most 2.2% | 1.309% VDD, 1.248% VSS with the partitions at their own runs' power (523.7 mW); with the partition's 0.507% and 0.748%, 1.816% and 1.996% against 3% | runs/024 |
 | Four-state reset simulation | no unknown control output | pass | `make reset-check` |
-| Flat timing across both levels, sign-off parasitics | 0 ps | release 1.0: setup at SS top -120.00 ps (140 endpoints, `qry_valid` into the dispatch head gate's enable: the flat sessions count port budgets from both levels' mean), partition to top -3.87 ps (4, a partition result bit into the collector), top to partition +42.90 ps; hold met at SS and FF in every class (worst +9.07 ps at FF, top); shift met. Run 022: top -81.69 ps, partition to top -14.30 ps, hold at SS top to partition -20.16 ps | runs/023 |
-| Partition's worst hold at FF in flat timing | 0 ps | release 1.0: +13.51 ps (registers), +14.97 ps (SRAM paths) | runs/023 |
-| Partitions' mean insertion minus the top's, SS | | release 1.0: +84.62 ps (+9.64 ps at FF); run 022: +118.18 ps (+33.59 ps) | runs/023 |
-| SLVT share of both levels | at most 35% | 19.24% | runs/023 |
-| Macro-to-BIST map | each macro on its fail bit | 80 of 80, through the fail stage | runs/023 |
-| Scan shift simulation, routed | every chain | 40 chains, 41,391 flops, 104 lockup latches in the top's chains, pass | runs/023 |
-| Gate-level BIST of the routed top over AHB-Lite | each faulty macro's bit alone, 30,000 cycles | clean and 10 fault runs pass, 5,141 cycles; swapped-bit copy and a 1,000-cycle limit rejected | runs/023, `make signoff-bist` |
+| Flat timing across both levels, sign-off parasitics | 0 ps | setup at SS top -29.25 ps (7 endpoints, `u_mbist_ctrl/flush` into clock gate enables), partition to top +2.36 ps, top to partition +62.54 ps; hold met at SS and FF in func and mbist (worst +3.49 ps at FF, top); shift hold at FF top -4.01 ps (7, `hwrite`). Release 1.0: top -120.00 ps, partition to top -3.87 ps | runs/024 |
+| Partition's worst hold at FF in flat timing | 0 ps | +14.56 ps (registers), +14.92 ps (SRAM paths) | runs/024 |
+| Partitions' mean insertion minus the top's, SS | | +100.77 ps (+19.12 ps at FF); release 1.0: +84.62 ps (+9.64 ps) | runs/024 |
+| SLVT share of both levels | at most 35% | 19.28% | runs/024 |
+| Macro-to-BIST map | each macro on its fail bit | 80 of 80, through the fail stage | runs/024 |
+| Scan shift simulation, routed | every chain | 40 chains, 41,391 flops, 105 lockup latches in the top's chains, pass | runs/024 |
+| Gate-level BIST of the routed top over AHB-Lite | each faulty macro's bit alone, 30,000 cycles | clean and 10 fault runs pass, 5,141 cycles; swapped-bit copy and a 1,000-cycle limit rejected | runs/024, `make signoff-bist` |
 
 The partition figures are from the whole `signoff run signoff/knn_part.toml
 --record` on the partition that the committed flow builds, which gave
@@ -116,7 +119,7 @@ runs (runs/023 lists them).
 | Scan shift, both levels, release netlists | pass: 4 chains (4,378 flops) and 40 chains (41,391 flops) |
 | Gate-level BIST over AHB-Lite, top and partition | pass: clean and 10 fault runs, 5,141 cycles at the top, 5,125 in the partition; bad copies rejected |
 | SRAM read path, four-state reset, BIST map, SLVT share | pass: 640 of 640 bits, no unknown output, 80 of 80 macros, 19.24% |
-| Flat timing across both levels | fail: setup at SS, top -120.00 ps and partition to top -3.87 ps; hold and shift met |
+| Flat timing across both levels, sign-off parasitics | 0 ps | setup at SS top -29.25 ps (7 endpoints, `u_mbist_ctrl/flush` into clock gate enables), partition to top +2.36 ps, top to partition +62.54 ps; hold met at SS and FF in func and mbist (worst +3.49 ps at FF, top); shift hold at FF top -4.01 ps (7, `hwrite`). Release 1.0: top -120.00 ps, partition to top -3.87 ps | runs/024 |
 
 Both `--release` runs fail, and cannot pass until these items are
 closed. Each stands in `signoff/pending` with its figure:
@@ -172,7 +175,7 @@ Only `SIGNOFF PASS` from a full `signoff run` counts as signed off.
                        # simulations, the reset simulation and the checks across levels
 
 CI runs `.ci/run`, which installs what is missing and calls `make ci`. On a
-clean clone of commit c94d10a with an empty home it passed in 31 minutes on
+clean clone of commit 82f5746 with an empty home it passed in 29 minutes on
 15 cores. Build outputs go to `build/`, which may be a link to a
 scratch disk. `make signoff` takes hours and runs outside CI.
 
