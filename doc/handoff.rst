@@ -70,62 +70,62 @@ and FF. The sign-off extracts its own parasitics for each corner again.
      - GDS
      -
      - ``build/flow/knn_part/eco/results/6_final.gds``
-     - 67,020,630
-     - ``3d8142197250477e``
+     - 67,065,592
+     - ``964cb21a15ba02b9``
    * - ``knn_part``
      - routed netlist
      -
      - ``build/flow/knn_part/eco/results/6_final.v``
-     - 10,064,436
-     - ``1417166c1e55f6db``
+     - 10,065,322
+     - ``05d2906cf3b1a985``
    * - ``knn_part``
      - SPEF
      - SS TT FF
      - ``build/flow/knn_part/eco/results/6_final.spef``
-     - 68,743,211
-     - ``3f7f5e512cbaf567``
+     - 68,696,909
+     - ``dc03439b7bb957cb``
    * - ``knn_part``
      - final database
      -
      - ``build/flow/knn_part/eco/results/6_final.odb``
-     - 81,962,593
-     - ``ce7910e9db10c061``
+     - 81,976,569
+     - ``b37d8b824dce7656``
    * - ``knn_part``
      - DEF
      -
      - ``build/flow/knn_part/eco/results/6_final.def``
-     - 54,710,451
-     - ``d48bd23efef70356``
+     - 54,727,222
+     - ``d58ec40844213abf``
    * - ``knn_top``
      - GDS
      -
      - ``build/flow/knn_top/eco/results/6_final.gds``
-     - 152,667,726
-     - ``3d405b8a6c86df46``
+     - 152,506,470
+     - ``fceb34e98c51a22d``
    * - ``knn_top``
      - routed netlist
      -
      - ``build/flow/knn_top/eco/results/6_final.v``
-     - 5,571,846
-     - ``95d373ff99001840``
+     - 5,529,960
+     - ``2e3cea4a5df7ce98``
    * - ``knn_top``
      - SPEF
      - SS TT FF
      - ``build/flow/knn_top/eco/results/6_final.spef``
-     - 53,306,444
-     - ``9fea45759da0980f``
+     - 53,068,092
+     - ``7489c6c352021987``
    * - ``knn_top``
      - final database
      -
      - ``build/flow/knn_top/eco/results/6_final.odb``
-     - 174,322,615
-     - ``08a771ee624c6664``
+     - 173,884,357
+     - ``bc4f4bb711f74cdd``
    * - ``knn_top``
      - DEF
      -
      - ``build/flow/knn_top/eco/results/6_final.def``
-     - 82,830,658
-     - ``3c7e8eb124dd34f3``
+     - 82,636,652
+     - ``ed94c1f867d5984a``
 
 .. end handoff_figures views
 
@@ -400,24 +400,24 @@ in a partition, measured from its M6 pins.
      - Worst point
    * - ``knn_top``
      - VDD
-     - 0.402
+     - 1.3087
      - 2.2
-     - 2.81 mV at max_length14285 (242.514, 173.61)
+     - 9.16 mV at u_part0 (96.552, 274.137)
    * - ``knn_top``
      - VSS
-     - 0.404
+     - 1.2477
      - 2.2
-     - 2.83 mV at wire14292 (349.326, 181.98)
+     - 8.73 mV at u_part7 (698.904, 67.527)
    * - ``knn_part``
      - VDD
-     - 0.50671
+     - 0.50743
      - 0.8
      - 3.55 mV at hold8024 (28.161, 41.85)
    * - ``knn_part``
      - VSS
-     - 0.74629
+     - 0.74757
      - 0.8
-     - 5.22 mV at clknet_leaf_23_core_clk_regs_sram_buffer (28.296, 92.34)
+     - 5.23 mV at clknet_leaf_23_core_clk_regs_sram_buffer (28.296, 92.34)
 
 .. end handoff_figures drop
 
@@ -435,43 +435,41 @@ partition with the power of the partition's own run.
      - knn_top
      - knn_part
    * - total
-     - 6.723
+     - 523.7
      - 64.61
    * - internal
-     - 4.7
+     - 4.797
      - 31.27
    * - switching
-     - 1.939
-     - 1.929
+     - 1.943
+     - 1.933
    * - leakage
-     - 0.08496
+     - 0.08619
      - 1.41
    * - clock
-     - 4.857
-     - 2.512
+     - 4.961
+     - 2.515
    * - sequential
      - 1.245
      - 2.918
    * - combinational
-     - 0.6223
-     - 0.9668
+     - 0.6203
+     - 0.9675
    * - macro
-     - 0
+     - 516.9
      - 58.21
    * - workload length (ns)
      - 2.256e+04
      - 2.256e+04
 
-``knn_top``: 6.723 mW on the run test=workload, mode func, corner TT. ``knn_part``: 64.61 mW on the run test=workload, mode func, corner TT.
+``knn_top``: 523.7 mW on the run test=workload, mode func, corner TT. ``knn_part``: 64.61 mW on the run test=workload, mode func, corner TT.
 
 .. end handoff_figures power
 
-In release 1.0 the top's figure above leaves the eight partitions out: the
-top's ``levels`` check fails while the partition's own run is open (its
-data slew at FF), and sign-off then counts no partition's power at the
-top. With the partitions, run record 022 measured 523.8 mW for the block
-on the same workload (about 8 x 64.6 mW of partitions and the top's own),
-and the top's drop of 1.308% on VDD and 1.247% on VSS.
+The top's figure above counts the eight partitions, each at the power of
+the partition's own run, now that the partition's own run passes (run
+record 024). In release 1.0 the top's ``levels`` check failed and its
+power figure (6.72 mW) left the partitions out.
 
 Clocks
 ------
@@ -505,41 +503,41 @@ uncertainty in its mode files.
      - ``core_clk``
      - ``core_clk``
      - ``func``, ``mbist``
-     - 727.3 to 593.2
-     - 577.2 to 453.2
-     - 332.1 to 618.3
+     - 697.5 to 615.1
+     - 559.9 to 469.9
+     - 329.6 to 386.6
      - 30 / 8
    * - ``knn_top``
      - ``hclk``
      - ``hclk``
      - ``func``, ``mbist``
-     - 163.2 to 184.2
-     - 125.1 to 139.0
-     - 103.4 to 113.5
+     - 163.5 to 185.9
+     - 125.0 to 140.5
+     - 103.1 to 114.9
      - 75 / 8
    * - ``knn_top``
      - ``scan_clk``
      - ``scan_clk``
      - ``shift``
-     - 404.2 to 602.5
-     - 313.7 to 737.0
-     - 260.7 to 635.0
+     - 403.4 to 596.5
+     - 312.6 to 462.8
+     - 259.1 to 610.8
      - 75 / 8
    * - ``knn_part``
      - ``core_clk``
      - ``core_clk``
      - ``func``, ``mbist``
-     - 263.8 to 349.1
-     - 189.0 to 268.4
-     - 147.5 to 223.0
+     - 264.2 to 349.2
+     - 189.2 to 268.5
+     - 147.6 to 223.1
      - 30 / 8
    * - ``knn_part``
      - ``scan_clk``
      - ``core_clk``
      - ``shift``
-     - 263.8 to 349.1
-     - 189.0 to 268.4
-     - 147.5 to 223.0
+     - 264.2 to 349.2
+     - 189.2 to 268.5
+     - 147.6 to 223.1
      - 75 / 8
 
 .. end handoff_figures clocks
@@ -662,12 +660,12 @@ lockup latches add no shift cycle.
      - ``knn_top`` chain 0
      - ``core_clock``
      - 892
-     - 9
+     - 8
    * - 1
      - ``knn_top`` chain 1
      - ``core_clock``
      - 892
-     - 13
+     - 14
    * - 2
      - ``knn_top`` chain 2
      - ``core_clock``
@@ -682,17 +680,17 @@ lockup latches add no shift cycle.
      - ``knn_top`` chain 4
      - ``core_clock``
      - 892
-     - 14
+     - 16
    * - 5
      - ``knn_top`` chain 5
      - ``core_clock``
      - 892
-     - 10
+     - 12
    * - 6
      - ``knn_top`` chain 6
      - ``core_clock``
      - 891
-     - 15
+     - 13
    * - 7
      - ``knn_top`` chain 7
      - ``bus_clock``
@@ -837,7 +835,7 @@ release 1.0 has not been made.
 
 .. begin handoff_figures checks
 
-Verdicts: ``knn_top`` FAIL, ``knn_part`` OPEN.
+Verdicts: ``knn_top`` FAIL, ``knn_part`` PASS.
 
 .. list-table::
    :header-rows: 1
@@ -915,14 +913,14 @@ Verdicts: ``knn_top`` FAIL, ``knn_part`` OPEN.
      - pass, 3 of 3 items
      - pass, 3 of 3 items
    * - slack
-     - fail, 43 of 45 items
+     - open, 36 of 45 items
      - pass, 54 of 54 items
    * - clocks
-     - fail, 18 of 21 items
+     - pass, 21 of 21 items
      - pass, 15 of 15 items
    * - electrical
+     - open, 10 of 19 items
      - pass, 19 of 19 items
-     - open, 16 of 19 items
    * - sdc
      - pass, 31 of 31 items
      - pass, 29 of 29 items
@@ -936,7 +934,7 @@ Verdicts: ``knn_top`` FAIL, ``knn_part`` OPEN.
      - pass, 10 of 10 items
      - pass, 9 of 9 items
    * - levels
-     - fail, 0 of 1 items
+     - pass, 1 of 1 items
      - n/a
    * - goals
      - pass, 6 of 6 items
@@ -946,7 +944,7 @@ Verdicts: ``knn_top`` FAIL, ``knn_part`` OPEN.
      - n/a
    * - record
      - fail, 18 of 20 items
-     - pass, 19 of 19 items
+     - n/a
 
 .. end handoff_figures checks
 
@@ -959,32 +957,32 @@ Verdicts: ``knn_top`` FAIL, ``knn_part`` OPEN.
      - knn_top
      - knn_part
    * - Worst setup slack (ns)
-     - -0.04888
-     - 0.01527
+     - -0.02925
+     - 0.018
    * - Worst hold slack (ns)
-     - 0.009075
-     - 0.006948
+     - -0.03567
+     - 0.006371
    * - Clock skew, own registers (ns)
-     - 0.2241
-     - 0.09522
+     - 0.2025
+     - 0.09504
    * - Port register skew (ns)
-     - 0.04646
-     - 0.0303
+     - 0.04842
+     - 0.02989
    * - Clock slew at TT (ps)
-     - 77.42
-     - 59.55
+     - 40.02
+     - 59.92
    * - Die area (um2)
      - 2.887e+05
      - 2.406e+04
    * - Utilization (%)
-     - 69.86
+     - 69.85
      - 54.61
    * - Cells at synthesis
      - 20808
      - 36516
    * - Signal wire (um)
-     - 5.892e+05
-     - 2.678e+05
+     - 5.885e+05
+     - 2.679e+05
    * - Router violations
      - 0
      - 0
@@ -992,11 +990,11 @@ Verdicts: ``knn_top`` FAIL, ``knn_part`` OPEN.
      - 0
      - 0
    * - Power on the workload (mW)
-     - 6.723
+     - 523.7
      - 64.61
    * - Static drop, worst rail (%)
-     - 0.404
-     - 0.7463
+     - 1.309
+     - 0.7476
    * - Sustained rate (M queries/s)
      - 138.4
      - 138.4
@@ -1021,11 +1019,18 @@ Open items
   ``signoff/pending`` with its figure, and the checks table above gives the
   state of the current databases.
 * Release 1.0 (run record 023): both levels' ``--release`` runs fail. Open
-  are the partition's data slew at FF (7 pins, up to 323.6 ps), the top's
+  were the partition's data slew at FF (7 pins, up to 323.6 ps), the top's
   setup at SS (-48.9 ps, 6 endpoints), the top's clock slew at TT (77.4 ps
-  on 25 pins), the top's ``levels`` check (so its power and drop leave the
+  on 25 pins), the top's ``levels`` check (so its power and drop left the
   partitions out) and flat setup at SS (top -120.00 ps, partition to top
   -3.87 ps).
+* After release 1.0 (run record 024) the partition's whole run gives
+  SIGNOFF PASS, and the top rebuilt on it passes clock slew and ``levels``;
+  open are the top's setup at SS (-29.2 ps, ``u_mbist_ctrl/flush`` into
+  clock gate enables), hold at SS (-35.7 ps, a scan input into a
+  partition; -12.0 ps in shift), data slew on 2 pins (336.7 ps) and flat
+  timing (top setup -29.25 ps, shift hold -4.01 ps). The views in this
+  folder are those of that build, not of release 1.0.
 * The SRAMs are abstracts without layout or a slow and fast view (see
   `Hand-off files`_).
 * Capture (``scan_mode`` 1, ``scan_en`` 0) has no mode file, so sign-off has
