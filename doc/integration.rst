@@ -143,8 +143,12 @@ and outputs carry 5 fF.
      - ``hclk``
      - 1100
      - 1100
-   * - ``scan_in``, ``scan_out`` in ``func`` and ``mbist``
+   * - ``scan_in``, ``scan_out`` bits 0 to 6 and 8 to 39 in ``func`` and ``mbist``
      - ``core_clk``
+     - 200
+     - 200
+   * - ``scan_in[7]``, ``scan_out[7]`` in ``func`` and ``mbist``
+     - ``hclk``
      - 200
      - 200
    * - ``scan_in``, ``scan_out`` and ``core_rst_n`` in ``shift``
@@ -154,9 +158,10 @@ and outputs carry 5 fF.
 
 In ``shift`` every functional port keeps its functional budget, now on
 ``scan_clk``. The scan ports carry no data in ``func`` and ``mbist``. They
-keep a fifth of the ``core_clk`` period there so that every port stays
-constrained and keeps its hold check. In ``shift`` they get a fifth of the
-``scan_clk`` period each way.
+keep 200 ps there, a fifth of the ``core_clk`` period, so that every port
+stays constrained and keeps its hold check. Chain 7 holds the ``hclk``
+registers, so its pair is timed on ``hclk``. In ``shift`` they get a fifth of
+the ``scan_clk`` period each way.
 
 ``hresetn`` is released on an ``hclk`` edge and is timed as an AHB-Lite
 input. ``core_rst_n`` is asynchronous in ``func`` and ``mbist``. It has a

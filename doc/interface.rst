@@ -342,13 +342,13 @@ query was accepted (fewer than 16), and those 768.
 Throughput and query order
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each partition queues eight queries at the top and holds two engines. The
-query port is one in-order stream, so a query whose partition's queue is full
-stops every later query. The rated 250 M queries/s therefore needs queries
-interleaved across partitions, rows r, r+8, ..., r+56, then r+1 and so on
-(eight queries a point, k = 3, 32-point windows). A lidar column in plain row
-order sends 64 queries in a row to one partition and runs at about a fifth of
-that rate.
+Each partition queues four queries at the top and four in its receiver, and
+has one engine (two in a build with ``ENGINES`` = 2). The query port is one
+in-order stream, so a query whose partition's queue is full stops every later
+query. The rated 125 M queries/s therefore needs queries interleaved across
+partitions, rows r, r+8, ..., r+56, then r+1 and so on (eight queries a point,
+k = 3, 32-point windows). A lidar column in plain row order sends 64 queries in
+a row to one partition and runs at about a sixth of that rate.
 
 Latency from the accepting ``qry_valid`` edge to the beat with ``res_last``
 is at most 72 cycles at a 32-point window and k = 8 with no other traffic.
@@ -364,7 +364,7 @@ Requests that meet
    * - A point and a query on one ring
      - A lane sees the ring as it was at the lane's snapshot. Up to 16 writes to the ring during one search land without touching the searched entries. A 17th is held until that lane ends, and while a write to a ring is held no new lane takes a snapshot of it.
    * - A query accepted after a point
-     - The query sees the point once the point's write has landed. With no search running in the partition that is at most 8 cycles after the point transfers. A write that meets searches can wait 16 cycles more for each write queued ahead of it in the partition, and a held 17th write waits for its lane to end. A bench that needs a point in a result waits until the partition is idle and then 32 cycles.
+     - The query sees the point once the point's write has landed. With no search running in any partition that is at most 8 cycles after the point transfers. A write that meets searches can wait 16 cycles more for each write queued ahead of it in the partition, and a held 17th write waits for its lane to end. Points leave the ingress in port order, so a point also waits while an earlier point waits for room in its own partition's write queue. A bench that needs a point in a result waits until no partition has a search running and then 32 cycles.
    * - Writes to a ring between a lane's snapshot and the result beat
      - The beat names its point by lap and slot, exactly while fewer than 768 points of the row are accepted from the query's acceptance to the beat (see `Point numbers`_).
    * - Two engines on one ring
@@ -372,7 +372,7 @@ Requests that meet
    * - A border point
      - Accepted only when both target partitions can take it, and written to both in the same cycle.
    * - Two queries to one partition
-     - Both run, on different engines, and their streams leave in either order.
+     - With one engine the second waits for the first. With ``ENGINES`` = 2 both run, on different engines, and their streams leave in either order.
    * - Streams of several partitions
      - Round-robin among partitions with a stream ready, one whole stream at a time.
    * - BIST start in mid-traffic
@@ -423,7 +423,7 @@ write.
      - DROPPED
      - RO
      - 0
-     - 15:0: queries dropped by the last BIST start, saturating
+     - 15:0: queries dropped by the last BIST start, saturating. For a run restarted by a core reset, only the queries accepted after the reset count, because the reset lost the others
    * - 0x014
      - ORDER_ERRORS
      - RO
@@ -449,10 +449,13 @@ Macro m = 10p + r is ring r of partition p, instance
 ``u_part<p>/g_ring[<r>].u_ring_ram/u_sram``.
 
 BIST_BUSY is 1 from the ``hclk`` edge that ends the START write's data phase
-until the run's result has been captured. BIST_DONE, BIST_FAIL, DROPPED and
-FAIL0 to FAIL2 are cleared by that same START and are valid once BIST_BUSY
-has fallen with BIST_DONE set. CORE_RESET follows the core domain's
-synchronized reset two to three ``hclk`` cycles late.
+until the ``hclk`` side sees the acknowledge fall, up to four ``hclk`` cycles
+after BIST_DONE is set. Wait for BIST_BUSY to fall, not for BIST_DONE, before
+you write the next START. BIST_DONE, BIST_FAIL, DROPPED and FAIL0 to FAIL2 are
+cleared by that same START and are valid once BIST_BUSY has fallen with
+BIST_DONE set. CORE_RESET follows the core domain's synchronized reset from
+the second or third ``hclk`` edge after it changes, and is 0 in the first data
+phase after ``hresetn`` rises.
 
 Memory BIST
 -----------
@@ -490,7 +493,7 @@ Resets
      - The core domain is in reset from the second rising ``core_clk`` edge after ``core_rst_n`` falls until the second edge after it rises. From that edge ``pt_ready``, ``qry_ready`` and ``res_valid`` are low. Beats that transfer in the first two cycles are lost. Every ring is emptied and its point numbers restart at 0, ORDER_ERRORS returns to 0, every query and result is lost, and the partitions follow two cycles later. A BIST run in progress, or started by a START while the core domain is in reset, runs from the start once the core domain leaves reset, and BIST_BUSY stays 1.
    * - ``hresetn``
      - 2 ``hclk`` cycles
-     - Every register returns to its reset value, except ORDER_ERRORS, which shows the core domain's count again within 6 ``hclk`` cycles. The core domain runs on. A BIST run in progress runs to its end and clears the rings, but its result is not reported. The first transfer after ``hresetn`` rises is served. A START during a run that an ``hresetn`` left behind starts it again.
+     - Every register returns to its reset value, except ORDER_ERRORS, which shows the core domain's count again within 6 ``hclk`` cycles. The core domain runs on. A BIST run in progress runs to its end and clears the rings, but its result is not reported. A START whose data phase ended before ``hresetn`` starts such a run even when the reset follows in the next ``hclk`` cycle, and a START whose data phase ``hresetn`` ends starts nothing. The first transfer after ``hresetn`` rises is served. A START during a run that an ``hresetn`` left behind starts it again.
    * - Both together
      - The longer of the two
      - Both effects. The first START after the release runs normally.

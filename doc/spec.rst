@@ -314,11 +314,13 @@ gives 250 M queries/s, enough for eight scales. At k = 3 the occupancy drops
 to about 52 cycles, which leaves some margin over 64.
 
 That rate needs queries interleaved across partitions, as stated under
-"Throughput and query order" in the interface specification. A partition holds
-9 queries (4 in its queue at the top, 4 in its receiver and one in the
-engine). A lidar column in plain row order sends 64 queries in a row to one
-partition. After the 9th the query port stops for all partitions, and the
-rest go through one engine at about 52 cycles each, about 20 M queries/s.
+"Throughput and query order" in the interface specification. A lidar column
+in plain row order sends 64 queries in a row to one partition. Its queue at
+the top and its receiver hold four of them each and the engine one, and the
+dispatcher's head and spare registers hold one each. The query port therefore
+stops for all partitions once 11 of those queries wait or run (12 with
+``ENGINES`` = 2), and the rest go through one engine at about 52 cycles each,
+about 20 M queries/s.
 Queues deep enough to hide this would cost tens of thousands of flops. The
 bench therefore records the column-order rate without a bound.
 

@@ -84,7 +84,7 @@ scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset_sync.sync_first"]
 modes = ["func", "mbist"]
-reason = "asynchronous core reset, asserted at once and released through the two-flop synchronizer u_core_reset_sync"
+reason = "core reset pin, asynchronous to core_clk and passed on core_clk through both flops of u_core_reset_sync, which have no asynchronous clear, so the core domain enters and leaves reset at the second rising core_clk edge after the pin changes, and not while core_clk is stopped"
 
 [[crossing]]
 scheme = "reset"
