@@ -39,7 +39,7 @@ define stamp_inputs
 endef
 
 # knn_part
-PART_CORES ?= 8
+PART_CORES ?= 14
 PART_WORK = $(BUILD)/knn_part
 PART_CONFIG = $(ROOT)/flow/knn_part/config.mk
 PART_RESULTS = $(PART_WORK)/results

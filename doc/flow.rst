@@ -44,9 +44,10 @@ Running the flow
 A stage reruns only when the hash of its inputs changes: the values of its
 flow variables, the content of every project file they name (RTL, SDC,
 scripts), the upstream database and the tool versions. A new date on an
-unchanged file reruns nothing. Partition and top runs use 8 threads
-(``PART_CORES``, ``TOP_CORES``), the count that made the recorded layouts,
-since the router and the placer repeat exactly only at a fixed count.
+unchanged file reruns nothing. Partition runs use 14 threads
+(``PART_CORES``) and top runs 12 (``TOP_CORES``), the counts that made the
+recorded layouts, since the router and the placer repeat exactly only at a
+fixed count.
 
 Synthesis
 ---------

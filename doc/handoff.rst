@@ -134,7 +134,8 @@ one typical Liberty view, so its cells are empty in both GDS files (10 in
 the partition's, 80 in the top's), and DRC and LVS could not look inside
 them. The GDS cannot go to tape-out until real SRAM layout of the same
 footprint and pins takes their place. Every SRAM timing figure is an
-estimate from the typical view with a 10% derate at every corner.
+estimate from the typical view, with its delays derated by 10% and its
+setup and hold checks raised by 10% (55 ps) at every corner.
 
 Writing the views again
 ~~~~~~~~~~~~~~~~~~~~~~~

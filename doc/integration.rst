@@ -84,8 +84,10 @@ mode does not use (``scan_clk`` in ``func`` and ``mbist``, ``core_clk`` and
 A partition sees only its ``core_clk`` port, and in ``shift`` its files name
 the clock on that port ``scan_clk``.
 
-Every mode applies derates of 5% early and late on cell and net delays, and
-10% on the cell delays of ``fakeram_256x64``, which has a typical view only.
+Every mode applies derates of 5% early and late on cell and net delays.
+``fakeram_256x64`` has a typical view only, so its cell delays are derated by
+10% and its setup and hold checks grow by 10%, from 50 ps to 55 ps. OpenSTA
+applies the early factor to hold checks, so both check factors are 1.10.
 Timing figures at the SRAM pins are therefore estimates.
 
 Test controls

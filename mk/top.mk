@@ -1,6 +1,6 @@
 # knn_top build
 
-TOP_CORES ?= 8
+TOP_CORES ?= 12
 TOP_WORK ?= $(BUILD)/knn_top
 
 # Partition views. To run the top against a copy of the views without

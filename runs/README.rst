@@ -279,3 +279,12 @@ only; it is repaired after the tree.
      - 0
      - 0 router markers
      - core 841.536 x 336.960 um
+   * - `025 <025_sram_check_derate.rst>`_
+     - knn_part
+     - SRAM setup and hold checks derated by 10%; rebuilt from synthesis in an empty build folder; whole run recorded (SIGNOFF PASS, SRAM figures estimates)
+     - +12.6
+     - 0
+     - +2.6 at FF
+     - 0
+     - 0 router markers
+     - 22,711 core

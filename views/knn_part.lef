@@ -1999,29 +1999,29 @@ MACRO knn_part
   END VDD
   OBS
     LAYER LVTN ;
-     RECT  2.16 0 186.624 126.725 ;
+     RECT  2.16 0 186.624 126.083 ;
     LAYER LVTP ;
-     RECT  2.16 0 186.624 126.725 ;
+     RECT  2.16 0 186.624 126.083 ;
     LAYER RVTN ;
-     RECT  2.16 0 186.624 126.725 ;
+     RECT  2.16 0 186.624 126.083 ;
     LAYER RVTP ;
-     RECT  2.16 0 186.624 126.725 ;
+     RECT  2.16 0 186.624 126.083 ;
     LAYER SLVTN ;
-     RECT  2.16 0 186.624 126.725 ;
+     RECT  2.16 0 186.624 126.083 ;
     LAYER SLVTP ;
-     RECT  2.16 0 186.624 126.725 ;
+     RECT  2.16 0 186.624 126.083 ;
     LAYER M1 ;
-     RECT  2.16 0 186.624 126.725 ;
+     RECT  2.16 0 186.624 126.083 ;
     LAYER M2 ;
-     RECT  2.16 0 186.624 126.725 ;
+     RECT  2.16 0 186.624 126.083 ;
     LAYER M3 ;
-     RECT  2.16 0 186.624 126.725 ;
+     RECT  2.16 0 186.624 126.083 ;
     LAYER M4 ;
-     RECT  2.16 0 186.624 126.725 ;
+     RECT  2.16 0 186.624 126.083 ;
     LAYER M5 ;
-     RECT  2.16 0 186.624 126.725 ;
+     RECT  2.16 0 186.624 126.083 ;
     LAYER M6 ;
-     RECT  2.16 0 186.624 126.725 ;
+     RECT  2.16 0 186.624 126.083 ;
   END
 END knn_part
 END LIBRARY

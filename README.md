@@ -28,12 +28,14 @@ Release 1.0 is the build described below (section Release 1.0): both
 levels rebuilt by `make signoff` from an empty build folder, with the
 `signoff run --release` of each level. Neither level is signed off in it.
 
-`knn_part` is **signed off**: after release 1.0 its ECO stage splits a
-net of many loads that is over a slew limit onto copies of its driver, and
-the whole `signoff run signoff/knn_part.toml --record` on the partition
-that the committed flow builds gives SIGNOFF PASS (29 checks) and recorded
-runs/signoff.csv (runs/024). In release 1.0 it missed data slew at FF on
-7 pins by up to 3.6 ps, on one net that a BUFx12 drove to 82 loads.
+`knn_part` is **signed off**, with its SRAM figures as estimates. The
+SRAM's setup and hold checks carry the specification's 10% derate (55 ps
+each), and the whole `signoff run signoff/knn_part.toml --record` on the
+partition that the committed flow builds with it gives SIGNOFF PASS
+(29 checks) and recorded runs/signoff.csv (runs/025). `fakeram_256x64` has
+a typical view only, so every figure that ends at an SRAM pin, the
+partition's setup slack among them, is an estimate. In release 1.0 the
+partition missed data slew at FF on 7 pins by up to 3.6 ps.
 
 The top is **not signed off**. It was rebuilt on the signed-off partition
 with the tree and ECO changes of commit a7622be (runs/024). Its quick
@@ -74,15 +76,15 @@ which adds no cycle to a BIST run. The outlines at freeze are:
 | Dispatch queue depth | smallest with 5% rate margin | 4 entries | runs/006 |
 | `knn_part` outline | | die 188.784 x 127.440 um, core 184.464 x 123.120 um | runs/009 |
 | `knn_part` utilization, routed | 53% at the outline | 53.7% | runs/012 |
-| `knn_part` sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded; release 1.0: SIGNOFF FAIL on data slew at FF | runs/024, runs/023 |
-| `knn_part` setup / hold, routed, all modes and corners | 0 ps | +18.00 ps at SS / +6.37 ps at FF (release 1.0: +15.27 / +6.95) | runs/024 |
-| `knn_part` search step after the tree / routed | 0 ps | +24.06 ps / +12.98 ps, 1,308 hold buffers | runs/009 |
-| `knn_part` static IR drop | at most 0.8% | 0.748% VSS, 0.507% VDD (release 1.0: 0.746%, 0.507%) | runs/024 |
-| `knn_part` DRC, LVS, router markers | none | 0, pass, 0 | runs/024 |
-| `knn_part` clock slew at TT, data slew | 60 ps, 320 ps | 59.92 ps; 309.3 ps at FF, none over (release 1.0: 59.55 ps; 7 pins over at FF, worst 323.6 ps) | runs/024 |
-| `knn_part` scan chains | 4 of at most 2,000 flops | 1,094 to 1,095, 42 lockup latches; shift simulation passes on the signed-off netlist (4,378 flops) | runs/008, runs/024 |
-| `knn_part` SRAM read path | read register behind buffers only, shared by BIST | 640 of 640 bits | runs/024, `make signoff-read-path` |
-| `knn_part` gate-level BIST, clean and one stuck bit per macro | each faulty macro's bit alone, 30,000 cycles | 11 runs pass, 5,125 cycles | runs/024, `make bist-gate-part` |
+| `knn_part` sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded (estimate at the SRAM pins); release 1.0: SIGNOFF FAIL on data slew at FF | runs/025, runs/023 |
+| `knn_part` setup / hold, routed, all modes and corners | 0 ps | +12.59 ps at SS, ring writer into an SRAM write-data pin (estimate) / +2.61 ps at FF, `mbist_fail[5]` output (register paths +12.98 ps, SRAM inputs +13.23 ps, estimate) | runs/025 |
+| `knn_part` search step after the tree / routed | 0 ps | +22.67 ps / +12.91 ps, read registers into SRAM address pins (estimates) | runs/025 |
+| `knn_part` static IR drop | at most 0.8% | 0.590% VSS, 0.583% VDD (release 1.0: 0.746%, 0.507%) | runs/025 |
+| `knn_part` DRC, LVS, router markers | none | 0, pass, 0 | runs/025 |
+| `knn_part` clock slew at TT, data slew | 60 ps, 320 ps | 55.08 ps; 296.8 ps at SS, none over (release 1.0: 59.55 ps; 7 pins over at FF, worst 323.6 ps) | runs/025 |
+| `knn_part` scan chains | 4 of at most 2,000 flops | 1,094 to 1,095, 42 lockup latches; shift simulation passes on the signed-off netlist (4,378 flops) | runs/008, runs/025 |
+| `knn_part` SRAM read path | read register behind buffers only, shared by BIST | 640 of 640 bits | runs/025, `make signoff-read-path` |
+| `knn_part` gate-level BIST, clean and one stuck bit per macro | each faulty macro's bit alone, 30,000 cycles | 11 runs pass, 5,125 cycles | runs/025, `make bist-gate-part` |
 | `knn_top` outline | about 2.5:1 | die 845.856 x 341.280 um, core 841.536 x 336.960 um | runs/011 |
 | `knn_top` layout | routed, signed off | rebuilt on the signed-off partition (runs/024): routed with 0 violations after the ECO stage, GDS written; whole run SIGNOFF FAIL with 28 checks passed (DRC, LVS, levels, clocks, routing, crossings, power, ir and the rest); open: setup -29.2 ps at SS (4 endpoints, `u_mbist_ctrl/flush` into clock gate enables), hold -35.7 ps at SS (a scan input into a partition; met at FF, +3.5 ps), 2 data pins over 320 ps (336.7 ps); failed `record` on those slacks. Clock slew 40.0 ps at TT, port skew 48.4 ps. Release 1.0: setup -48.9 ps, hold met, clock slew 77.4 ps; `--release` SIGNOFF FAIL with 27 checks passed | runs/024, runs/023, signoff/pending |
 | `knn_top` static IR drop | at most 2.2% | 1.309% VDD, 1.248% VSS with the partitions at their own runs' power (523.7 mW); with the partition's 0.507% and 0.748%, 1.816% and 1.996% against 3% | runs/024 |
@@ -97,7 +99,9 @@ which adds no cycle to a BIST run. The outlines at freeze are:
 
 The partition figures are from the whole `signoff run signoff/knn_part.toml
 --record` on the partition that the committed flow builds, which gave
-SIGNOFF PASS and recorded runs/signoff.csv (runs/024).
+SIGNOFF PASS and recorded runs/signoff.csv (runs/025). Figures marked as
+estimates rest on the typical view of `fakeram_256x64`, its only view, with
+10% derates on its delays and on its setup and hold checks.
 
 The bench figures come from `signoff run signoff/knn_top.toml --only
 lock,design,bench` on the committed RTL.
@@ -119,7 +123,7 @@ runs (runs/023 lists them).
 | Scan shift, both levels, release netlists | pass: 4 chains (4,378 flops) and 40 chains (41,391 flops) |
 | Gate-level BIST over AHB-Lite, top and partition | pass: clean and 10 fault runs, 5,141 cycles at the top, 5,125 in the partition; bad copies rejected |
 | SRAM read path, four-state reset, BIST map, SLVT share | pass: 640 of 640 bits, no unknown output, 80 of 80 macros, 19.24% |
-| Flat timing across both levels, sign-off parasitics | 0 ps | setup at SS top -29.25 ps (7 endpoints, `u_mbist_ctrl/flush` into clock gate enables), partition to top +2.36 ps, top to partition +62.54 ps; hold met at SS and FF in func and mbist (worst +3.49 ps at FF, top); shift hold at FF top -4.01 ps (7, `hwrite`). Release 1.0: top -120.00 ps, partition to top -3.87 ps | runs/024 |
+| Flat timing across both levels | fail: setup at SS, top -120.00 ps and partition to top -3.87 ps; hold and shift met |
 
 Both `--release` runs fail, and cannot pass until these items are
 closed. Each stands in `signoff/pending` with its figure:
