@@ -33,6 +33,12 @@ top rebuilt on it passes ``clocks`` (DR27, DR47, DR54) and meets setup on
 ``qry_valid`` and ``res_ready`` (DR51, DR55); it misses setup on the flush
 net (DR56), hold at SS (DR57) and data slew on two pins (DR58).
 
+With the SRAM's checks derated (DR59, run record 025) both levels were
+rebuilt. The partition's whole run gives SIGNOFF PASS again. The top's
+quick timing run passes ``clocks`` and misses setup on ``res_ready``
+behind the ECO's hold buffers (DR60), hold at SS on scan inputs into a
+partition (DR57) and data slew on three pins (DR58).
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 34 18
@@ -320,15 +326,25 @@ net (DR56), hold at SS (DR57) and data slew on two pins (DR58).
    * - DR56
      - In the rebuilt top (run record 024) ``u_mbist_ctrl/flush`` reaches the dispatch gates' enables through six placement buffers and a chain of five single-load rebuffer cells (about 75 ps), and three enables miss setup at SS by up to 29.2 ps.
      - high
-     - Not fixed: take single-load rebuffer chains off the failing paths in the ECO stage, or give the flush net a planned buffer tree.
-     - Run record 024, open in ``signoff/pending``
+     - The ECO stage takes chains of two or more single-load repeaters off the worst path of each endpoint under its setup margin where the chain's driver and last load stand within 80 um (``KNN_ECO_CHAIN_SPAN``) and hold allows.
+     - Run record 025: on the rebuilt top the flush paths do not miss before or after the ECO; the stage found two chains on failing paths, both of repeaters 235 and 737 um apart, and took none out, so the removal has not yet run on a design
    * - DR57
      - In the rebuilt top hold misses at SS and TT but not at FF: ``scan_in[36]`` into ``u_part7/scan_in[0]`` by 35.7 ps at SS in func and mbist (one input buffer between them), and ``hwrite`` into ``u_regs/read_id`` by 12.0 ps at SS in shift. The release build met both.
      - high
-     - Not fixed; the cause is not yet read.
-     - Run record 024, open in ``signoff/pending``
+     - Not fixed. In run record 025 the misses are scan inputs straight into ``u_part7`` (``scan_in[39]`` to ``scan_in[3]``, -26.7 ps at SS in sign-off; the partition's hold time there is 174.7 ps at SS). The ECO's hold repair, before its route, left at least 10 ps of hold in its own session. On the routed ECO database with the flow's SPEF and constraints, own OpenSTA sessions read the same path at -9.5 ps with both corners loaded and -5.4 ps with the slow corner alone, and they time the ports from other reference registers (``scan_lockup_6_574``, ``u_dispatch/g_queue[5].read_pointer[0]``). So the ECO's route took about 20 ps, and the 17 to 21 ps left lie between the flow's SPEF and constraints and sign-off's; that part is not yet split. A hold repair on the routed database, after the route, would see the first part.
+     - Run records 024 and 025, open in ``signoff/pending``
    * - DR58
      - In the rebuilt top two data pins read over 320 ps in every mode and corner (``wire21242/A`` 336.7 ps at SS, ``wire21963/A`` 331.5 ps), inputs of BUFx16f repeaters.
      - medium
-     - Not fixed; the cause is not yet read.
-     - Run record 024, open in ``signoff/pending``
+     - Not fixed. Cause read in run record 025: the pins over (``wire13887/A`` 387.4 ps at SS, ``wire13920/A`` 331.4 ps) are scan-out repeaters about 200 um from BUFx16f repeaters that the ECO's slew repair placed on placement estimates (``wire21295``, ``wire21292``), so the extracted wire of that length reads far more slew than the estimate with 40% in hand.
+     - Run records 024 and 025, open in ``signoff/pending``
+   * - DR59
+     - The constraint files derate ``fakeram_256x64`` with ``set_timing_derate -cell_delay`` alone, which scales its clock-to-output arcs and leaves its setup and hold checks at the typical view's 50 ps, where the specification's search step budgets 55 ps. The partition's worst setup paths end at these checks.
+     - high
+     - Every partition mode file, the partition's flow file and the flat timing additions derate the SRAM's checks by 10%, early and late (``-cell_check 1.10``, since OpenSTA applies the early factor to hold checks); the partition was rebuilt with it.
+     - Run record 025: library setup 55.0 ps in place of 50.0 ps, setup +12.59 ps at SS on the rebuilt partition (+17.59 ps on the same layout with 50 ps), whole run SIGNOFF PASS recorded; SRAM figures marked as estimates
+   * - DR60
+     - In the top rebuilt in run record 025 ``res_ready`` reaches ``u_collect/spare_valid`` through nine hold buffers, six of them placed by the ECO's hold repair, and misses setup at SS by 33.5 ps.
+     - high
+     - Not fixed. The ECO's hold repair keeps its 15 ps setup margin in its own session, whose port timing differs from sign-off's (DR57).
+     - Run record 025, open in ``signoff/pending``

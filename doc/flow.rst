@@ -733,6 +733,11 @@ logic that feeds two of its inputs, so ``qry_valid`` ran from the west edge
 past the gate and back (-75.2 ps at SS in run 021, 43 ps of it the wire
 into the enable). The session keeps the moved cell's extracted parasitics,
 so its own slack figures for that path are stale and sign-off judges it.
+Chains of two or more single-load repeaters on the worst path of each
+endpoint under the setup margin then come out when the chain's driver and
+last load stand within ``KNN_ECO_CHAIN_SPAN`` (80) um and the load's hold
+slack allows, because timing repair strings such cells one behind another
+(five on the flush net of run record 024's top).
 The session then splits each register leaf of more than
 ``KNN_ECO_LEAF_SINKS`` (24) registers in two at its median x, the east half
 on a copy of the leaf's buffer (run 021's routed top had one leaf of 33

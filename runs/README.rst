@@ -288,3 +288,12 @@ only; it is repaired after the tree.
      - 0
      - 0 router markers
      - 22,711 core
+   * - `025 <025_sram_check_derate.rst>`_ b
+     - knn_top
+     - rebuilt from synthesis on that partition, ECO stage with chain removal (none taken); quick timing run: setup, hold at SS and 3 slew pins open
+     - -33.5
+     - -62.6
+     - -26.7 at SS (scan inputs into a partition); FF met
+     - 0
+     - 0 router markers
+     - core 841.536 x 336.960 um

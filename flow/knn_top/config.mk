@@ -232,4 +232,7 @@ export KNN_ECO_PORT_EARLY = 15
 # A clock gate whose enable misses setup by more than this many ps gets its
 # enable's driver next to it (top_eco.tcl)
 export KNN_ECO_ENABLE_SLACK = 0
+# A chain of single-load repeaters on a path under the setup margin comes
+# out when its driver and last load stand within this many um (top_eco.tcl)
+export KNN_ECO_CHAIN_SPAN = 80
 export KNN_ECO_SHIFT_SDC = $(PROJECT_ROOT)/constraints/knn_top.shift.sdc

@@ -357,6 +357,103 @@ proc knn_eco_unhold { limit margin } {
   return $taken
 }
 
+# Take chains of single-load repeaters off the worst path of each endpoint
+# under KNN_ECO_SETUP_MARGIN ps of setup slack, where the chain's driver
+# and its last load stand within KNN_ECO_CHAIN_SPAN um of each other, so
+# the wire alone can carry the signal, and the load's hold slack less the
+# chain's delay at FF keeps the given margin. Timing repair strings
+# rebuffer cells one behind another: run record 024's top reached three
+# dispatch gate enables from u_mbist_ctrl/flush through five single-load
+# BUFx6f rebuffer cells, about 75 ps at SS, and missed setup by 29.2 ps.
+proc knn_eco_chain_runs { block path } {
+  set runs {}
+  set run {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if { [get_property $pin is_port] || [get_property $pin direction] != "output" } {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set single 0
+    if { $inst != "NULL" && [knn_eco_is_repeater $inst] && ![string match *hold* [$inst getName]] } {
+      set net [[$inst findITerm Y] getNet]
+      set single [expr {$net != "NULL" && [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0}]
+    }
+    if { $single } {
+      lappend run $inst
+    } else {
+      if { [llength $run] >= 2 } {
+        lappend runs $run
+      }
+      set run {}
+    }
+  }
+  if { [llength $run] >= 2 } {
+    lappend runs $run
+  }
+  return $runs
+}
+
+proc knn_eco_unchain { block limit span margin } {
+  set dbu [$block getDbUnitsPerMicron]
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -slack_max $limit -group_path_count 1000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend ends [get_full_name [get_property $path endpoint]]
+  }
+  set taken {}
+  foreach end_name $ends {
+    set end [get_pins -quiet $end_name]
+    if { [llength $end] == 0 } {
+      set end [get_ports $end_name]
+    }
+    set path [lindex [find_timing_paths -path_delay max -to $end] 0]
+    foreach run [knn_eco_chain_runs $block $path] {
+      set names {}
+      foreach inst $run {
+        lappend names [$inst getName]
+      }
+      set first [lindex $run 0]
+      set last [lindex $run end]
+      set driver [[[$first findITerm A] getNet] getFirstOutput]
+      set load {}
+      foreach iterm [[[$last findITerm Y] getNet] getITerms] {
+        if { [$iterm getIoType] != "OUTPUT" } {
+          set load $iterm
+        }
+      }
+      if { $driver == "NULL" || $load == {} } {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] dx dy
+      lassign [[$load getInst] getLocation] lx ly
+      set distance [expr {(abs($dx - $lx) + abs($dy - $ly)) / double($dbu)}]
+      set load_pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      set delay [expr {[get_property [get_pins [$last getName]/Y] arrival_min_rise] \
+                       - [get_property [get_pins [$first getName]/A] arrival_min_rise]}]
+      set hold [get_property $load_pin slack_min]
+      set verdict "taken out"
+      if { $distance > $span } {
+        set verdict "kept, driver and load too far apart"
+      } elseif { $hold - $delay < $margin } {
+        set verdict [format "kept, hold %.1f ps at the load" $hold]
+      } else {
+        foreach name $names {
+          if { [llength [get_cells -quiet $name]] != 1 } {
+            error "ECO: repeater $name not found"
+          }
+          remove_buffers [get_cells $name]
+        }
+        lappend taken {*}$names
+      }
+      puts [format "ECO: %s, chain of %d repeaters (%.1f ps at FF, %.1f um from driver to load): %s: %s" \
+        $end_name [llength $names] $delay $distance [join $names " "] $verdict]
+    }
+  }
+  puts "ECO: [llength $taken] chained repeaters taken out"
+  return $taken
+}
+
 # Split each register leaf of more than KNN_ECO_LEAF_SINKS registers in
 # two at its median x, the east half on a copy of the leaf's buffer at that
 # half's centre on the leaf's input net. Run 021's routed top had one leaf
@@ -437,6 +534,8 @@ if { $step == "flow" } {
   knn_eco_delay_port_gates $block $::env(KNN_ECO_PORT_EARLY)
   set moved [knn_eco_move_enable_drivers $block $::env(KNN_ECO_ENABLE_SLACK)]
   knn_eco_unhold $::env(KNN_ECO_SETUP_MARGIN) [expr {$::env(KNN_ECO_HOLD_MARGIN) + 5}]
+  knn_eco_unchain $block $::env(KNN_ECO_SETUP_MARGIN) $::env(KNN_ECO_CHAIN_SPAN) \
+    [expr {$::env(KNN_ECO_HOLD_MARGIN) + 5}]
   knn_eco_split_leaves $block $::env(KNN_ECO_LEAF_SINKS)
   estimate_parasitics -placement
   repair_design -slew_margin $::env(KNN_ECO_SLEW_MARGIN) -verbose

@@ -37,19 +37,17 @@ a typical view only, so every figure that ends at an SRAM pin, the
 partition's setup slack among them, is an estimate. In release 1.0 the
 partition missed data slew at FF on 7 pins by up to 3.6 ps.
 
-The top is **not signed off**. It was rebuilt on the signed-off partition
-with the tree and ECO changes of commit a7622be (runs/024). Its quick
-timing run (`--only timing,crossings`) passes clock slew (40.0 ps at TT,
-77.4 ps in release 1.0) and port skew (48.4 ps), and `qry_valid` and
-`res_ready`, release 1.0's setup misses, now meet setup. Open are setup by
-29.2 ps at SS (4 endpoints, `u_mbist_ctrl/flush` into clock gate enables,
-through a chain of rebuffer cells), hold at SS and TT (-35.7 ps, a scan
-input into a partition; -12.0 ps in shift), data slew on 2 pins (336.7 ps)
-and flat timing across the levels. Its whole `signoff run` gives SIGNOFF
-FAIL with 28 checks passed, among them DRC, LVS and `levels`; with the
-partitions counted again the top draws 523.7 mW, and the two levels' static
-drops add up to 1.816% on VDD and 1.996% on VSS against 3%. Every miss
-stands in `signoff/pending` with its figure.
+The top is **not signed off**. It was rebuilt from synthesis on the
+partition with the SRAM check derate, through the ECO stage (runs/025). Its
+quick timing run (`--only timing,crossings`) passes clock slew (52.1 ps at
+TT) and port skew (37.7 ps at SS). Open are setup by 33.5 ps at SS
+(`res_ready` into the collector through hold buffers that the ECO's hold
+repair added), hold at SS and TT (-26.7 ps, scan inputs straight into a
+partition; -8.0 ps in shift), data slew on 3 pins (387.4 ps, behind
+repeaters of the ECO's slew repair) and flat timing across the levels.
+The whole `signoff run` of this build has not yet finished; on run 024's
+build it gave SIGNOFF FAIL with 28 checks passed, among them DRC, LVS and
+`levels`. Every miss stands in `signoff/pending` with its figure.
 
 **RTL freeze** is declared as of commit 63ffd0b's RTL. Since then one
 change has a report as its reason: the top's spine stage for the BIST fail
@@ -86,16 +84,16 @@ which adds no cycle to a BIST run. The outlines at freeze are:
 | `knn_part` SRAM read path | read register behind buffers only, shared by BIST | 640 of 640 bits | runs/025, `make signoff-read-path` |
 | `knn_part` gate-level BIST, clean and one stuck bit per macro | each faulty macro's bit alone, 30,000 cycles | 11 runs pass, 5,125 cycles | runs/025, `make bist-gate-part` |
 | `knn_top` outline | about 2.5:1 | die 845.856 x 341.280 um, core 841.536 x 336.960 um | runs/011 |
-| `knn_top` layout | routed, signed off | rebuilt on the signed-off partition (runs/024): routed with 0 violations after the ECO stage, GDS written; whole run SIGNOFF FAIL with 28 checks passed (DRC, LVS, levels, clocks, routing, crossings, power, ir and the rest); open: setup -29.2 ps at SS (4 endpoints, `u_mbist_ctrl/flush` into clock gate enables), hold -35.7 ps at SS (a scan input into a partition; met at FF, +3.5 ps), 2 data pins over 320 ps (336.7 ps); failed `record` on those slacks. Clock slew 40.0 ps at TT, port skew 48.4 ps. Release 1.0: setup -48.9 ps, hold met, clock slew 77.4 ps; `--release` SIGNOFF FAIL with 27 checks passed | runs/024, runs/023, signoff/pending |
-| `knn_top` static IR drop | at most 2.2% | 1.309% VDD, 1.248% VSS with the partitions at their own runs' power (523.7 mW); with the partition's 0.507% and 0.748%, 1.816% and 1.996% against 3% | runs/024 |
+| `knn_top` layout | routed, signed off | rebuilt on the partition with the SRAM check derate (runs/025): routed with 0 violations after the ECO stage, GDS written; whole run of this build not yet finished (run 024's build: SIGNOFF FAIL with 28 checks passed); open: setup -33.5 ps at SS (2 endpoints, `res_ready` into `u_collect/spare_valid`), hold -26.7 ps at SS (scan inputs into `u_part7`; met at FF, +3.6 ps), 3 data pins over 320 ps at SS (387.4 ps). Clock slew 52.1 ps at TT, port skew 37.7 ps. Run 024: setup -29.2 ps, hold -35.7 ps at SS. Release 1.0: setup -48.9 ps, hold met, clock slew 77.4 ps; `--release` SIGNOFF FAIL with 27 checks passed | runs/025, runs/024, runs/023, signoff/pending |
+| `knn_top` static IR drop | at most 2.2% | run 024's build: 1.309% VDD, 1.248% VSS with the partitions at their own runs' power (523.7 mW); this build's whole run has not yet finished | runs/024 |
 | Four-state reset simulation | no unknown control output | pass | `make reset-check` |
-| Flat timing across both levels, sign-off parasitics | 0 ps | setup at SS top -29.25 ps (7 endpoints, `u_mbist_ctrl/flush` into clock gate enables), partition to top +2.36 ps, top to partition +62.54 ps; hold met at SS and FF in func and mbist (worst +3.49 ps at FF, top); shift hold at FF top -4.01 ps (7, `hwrite`). Release 1.0: top -120.00 ps, partition to top -3.87 ps | runs/024 |
-| Partition's worst hold at FF in flat timing | 0 ps | +14.56 ps (registers), +14.92 ps (SRAM paths) | runs/024 |
-| Partitions' mean insertion minus the top's, SS | | +100.77 ps (+19.12 ps at FF); release 1.0: +84.62 ps (+9.64 ps) | runs/024 |
-| SLVT share of both levels | at most 35% | 19.28% | runs/024 |
-| Macro-to-BIST map | each macro on its fail bit | 80 of 80, through the fail stage | runs/024 |
-| Scan shift simulation, routed | every chain | 40 chains, 41,391 flops, 105 lockup latches in the top's chains, pass | runs/024 |
-| Gate-level BIST of the routed top over AHB-Lite | each faulty macro's bit alone, 30,000 cycles | clean and 10 fault runs pass, 5,141 cycles; swapped-bit copy and a 1,000-cycle limit rejected | runs/024, `make signoff-bist` |
+| Flat timing across both levels, sign-off parasitics | 0 ps | setup at SS top -123.29 ps (8 endpoints, `res_ready` into `u_collect/spare_valid`; the flat sessions count port budgets from both levels' mean), partition to top +17.26 ps, top to partition +35.96 ps, partition +26.91 ps, partition SRAM paths +12.59 ps (estimate); hold at FF top to partition -8.17 ps (1, `g_part_reset[7].retimed_rst_n` into `u_part7/reset_n`), met at SS; shift met. Run 024: top -29.25 ps, shift hold at FF -4.01 ps | runs/025 |
+| Partition's worst hold at FF in flat timing | 0 ps | +13.26 ps (registers), +13.23 ps (SRAM paths, estimate) | runs/025 |
+| Partitions' mean insertion minus the top's, SS | | +104.00 ps (+21.92 ps at FF); run 024: +100.77 ps (+19.12 ps) | runs/025 |
+| SLVT share of both levels | at most 35% | 19.07% | runs/025 |
+| Macro-to-BIST map | each macro on its fail bit | 80 of 80, through the fail stage | runs/025 |
+| Scan shift simulation, routed | every chain | 40 chains, 41,391 flops, 108 lockup latches in the top's chains, pass | runs/025 |
+| Gate-level BIST of the routed top over AHB-Lite | each faulty macro's bit alone, 30,000 cycles | clean and 10 fault runs pass, 5,141 cycles; swapped-bit copy and a 1,000-cycle limit rejected | runs/025, `make signoff-bist` |
 
 The partition figures are from the whole `signoff run signoff/knn_part.toml
 --record` on the partition that the committed flow builds, which gave
