@@ -70,62 +70,62 @@ and FF. The sign-off extracts its own parasitics for each corner again.
      - GDS
      -
      - ``build/flow/knn_part/eco/results/6_final.gds``
-     - 67,065,592
-     - ``964cb21a15ba02b9``
+     - 66,861,184
+     - ``91a2d13cd58a39ce``
    * - ``knn_part``
      - routed netlist
      -
      - ``build/flow/knn_part/eco/results/6_final.v``
-     - 10,065,322
-     - ``05d2906cf3b1a985``
+     - 10,099,880
+     - ``19e843f794eb256f``
    * - ``knn_part``
      - SPEF
      - SS TT FF
      - ``build/flow/knn_part/eco/results/6_final.spef``
-     - 68,696,909
-     - ``dc03439b7bb957cb``
+     - 68,210,076
+     - ``79e6e280744be735``
    * - ``knn_part``
      - final database
      -
      - ``build/flow/knn_part/eco/results/6_final.odb``
-     - 81,976,569
-     - ``b37d8b824dce7656``
+     - 81,997,027
+     - ``71db062ce365e630``
    * - ``knn_part``
      - DEF
      -
      - ``build/flow/knn_part/eco/results/6_final.def``
-     - 54,727,222
-     - ``d58ec40844213abf``
+     - 54,679,339
+     - ``1bdd54dfbed0a7c8``
    * - ``knn_top``
      - GDS
      -
      - ``build/flow/knn_top/eco/results/6_final.gds``
-     - 152,506,470
-     - ``fceb34e98c51a22d``
+     - 152,109,750
+     - ``e5436c2aed7a0900``
    * - ``knn_top``
      - routed netlist
      -
      - ``build/flow/knn_top/eco/results/6_final.v``
-     - 5,529,960
-     - ``2e3cea4a5df7ce98``
+     - 5,501,374
+     - ``f04755d6b074ab1f``
    * - ``knn_top``
      - SPEF
      - SS TT FF
      - ``build/flow/knn_top/eco/results/6_final.spef``
-     - 53,068,092
-     - ``7489c6c352021987``
+     - 52,852,660
+     - ``69a35810e4b09540``
    * - ``knn_top``
      - final database
      -
      - ``build/flow/knn_top/eco/results/6_final.odb``
-     - 173,884,357
-     - ``bc4f4bb711f74cdd``
+     - 173,459,480
+     - ``634d6bf085d85f51``
    * - ``knn_top``
      - DEF
      -
      - ``build/flow/knn_top/eco/results/6_final.def``
-     - 82,636,652
-     - ``ed94c1f867d5984a``
+     - 82,423,877
+     - ``eeb62e0281f85831``
 
 .. end handoff_figures views
 
@@ -401,24 +401,24 @@ in a partition, measured from its M6 pins.
      - Worst point
    * - ``knn_top``
      - VDD
-     - 1.3087
+     - 0.43057
      - 2.2
-     - 9.16 mV at u_part0 (96.552, 274.137)
+     - 3.01 mV at clkbuf_leaf_2_knn_top_core_clock_regs_span_1 (242.028, 172.53)
    * - ``knn_top``
      - VSS
-     - 1.2477
+     - 0.46557
      - 2.2
-     - 8.73 mV at u_part7 (698.904, 67.527)
+     - 3.26 mV at knn_top_clock_delay_333 (241.893, 172.8)
    * - ``knn_part``
      - VDD
-     - 0.50743
+     - 0.58257
      - 0.8
-     - 3.55 mV at hold8024 (28.161, 41.85)
+     - 4.08 mV at clknet_leaf_19_core_clk_regs_sram_buffer (27.81, 90.99)
    * - ``knn_part``
      - VSS
-     - 0.74757
+     - 0.59029
      - 0.8
-     - 5.23 mV at clknet_leaf_23_core_clk_regs_sram_buffer (28.296, 92.34)
+     - 4.13 mV at clknet_leaf_19_core_clk_regs_sram_buffer (27.81, 90.72)
 
 .. end handoff_figures drop
 
@@ -436,34 +436,34 @@ partition with the power of the partition's own run.
      - knn_top
      - knn_part
    * - total
-     - 523.7
-     - 64.61
+     - 6.653
+     - 64.59
    * - internal
-     - 4.797
-     - 31.27
+     - 4.638
+     - 31.26
    * - switching
-     - 1.943
      - 1.933
+     - 1.919
    * - leakage
-     - 0.08619
+     - 0.08248
      - 1.41
    * - clock
-     - 4.961
-     - 2.515
+     - 4.802
+     - 2.494
    * - sequential
-     - 1.245
-     - 2.918
+     - 1.243
+     - 2.913
    * - combinational
-     - 0.6203
-     - 0.9675
+     - 0.6084
+     - 0.973
    * - macro
-     - 516.9
+     - 0
      - 58.21
    * - workload length (ns)
      - 2.256e+04
      - 2.256e+04
 
-``knn_top``: 523.7 mW on the run test=workload, mode func, corner TT. ``knn_part``: 64.61 mW on the run test=workload, mode func, corner TT.
+``knn_top``: 6.653 mW on the run test=workload, mode func, corner TT. ``knn_part``: 64.59 mW on the run test=workload, mode func, corner TT.
 
 .. end handoff_figures power
 
@@ -504,41 +504,41 @@ uncertainty in its mode files.
      - ``core_clk``
      - ``core_clk``
      - ``func``, ``mbist``
-     - 697.5 to 615.1
-     - 559.9 to 469.9
-     - 329.6 to 386.6
+     - 726.3 to 622.8
+     - 575.7 to 474.2
+     - 336.6 to 621.6
      - 30 / 8
    * - ``knn_top``
      - ``hclk``
      - ``hclk``
      - ``func``, ``mbist``
-     - 163.5 to 185.9
-     - 125.0 to 140.5
-     - 103.1 to 114.9
+     - 162.7 to 185.1
+     - 124.3 to 139.9
+     - 102.5 to 114.4
      - 75 / 8
    * - ``knn_top``
      - ``scan_clk``
      - ``scan_clk``
      - ``shift``
-     - 403.4 to 596.5
-     - 312.6 to 462.8
-     - 259.1 to 610.8
+     - 430.4 to 627.6
+     - 332.9 to 491.2
+     - 275.7 to 648.6
      - 75 / 8
    * - ``knn_part``
      - ``core_clk``
      - ``core_clk``
      - ``func``, ``mbist``
-     - 264.2 to 349.2
-     - 189.2 to 268.5
-     - 147.6 to 223.1
+     - 247.6 to 354.6
+     - 184.5 to 267.5
+     - 145.2 to 221.7
      - 30 / 8
    * - ``knn_part``
      - ``scan_clk``
      - ``core_clk``
      - ``shift``
-     - 264.2 to 349.2
-     - 189.2 to 268.5
-     - 147.6 to 223.1
+     - 247.6 to 354.6
+     - 184.5 to 267.5
+     - 145.2 to 221.7
      - 75 / 8
 
 .. end handoff_figures clocks
@@ -661,7 +661,7 @@ lockup latches add no shift cycle.
      - ``knn_top`` chain 0
      - ``core_clock``
      - 892
-     - 8
+     - 9
    * - 1
      - ``knn_top`` chain 1
      - ``core_clock``
@@ -671,12 +671,12 @@ lockup latches add no shift cycle.
      - ``knn_top`` chain 2
      - ``core_clock``
      - 892
-     - 24
+     - 25
    * - 3
      - ``knn_top`` chain 3
      - ``core_clock``
      - 892
-     - 17
+     - 18
    * - 4
      - ``knn_top`` chain 4
      - ``core_clock``
@@ -686,12 +686,12 @@ lockup latches add no shift cycle.
      - ``knn_top`` chain 5
      - ``core_clock``
      - 892
-     - 12
+     - 10
    * - 6
      - ``knn_top`` chain 6
      - ``core_clock``
      - 891
-     - 13
+     - 15
    * - 7
      - ``knn_top`` chain 7
      - ``bus_clock``
@@ -711,12 +711,12 @@ lockup latches add no shift cycle.
      - ``knn_part`` chain 2
      - ``core_clk``
      - 1,094
-     - 11
+     - 10
    * - 11, 15, 19, 23, 27, 31, 35, 39
      - ``knn_part`` chain 3
      - ``core_clk``
      - 1,094
-     - 12
+     - 13
 
 The longest chain has 1,095 flops, so a full load takes 1,095 shift cycles. The partition chains are linked through 32 top port pairs.
 
@@ -935,7 +935,7 @@ Verdicts: ``knn_top`` FAIL, ``knn_part`` PASS.
      - pass, 10 of 10 items
      - pass, 9 of 9 items
    * - levels
-     - pass, 1 of 1 items
+     - fail, 0 of 1 items
      - n/a
    * - goals
      - pass, 6 of 6 items
@@ -944,7 +944,7 @@ Verdicts: ``knn_top`` FAIL, ``knn_part`` PASS.
      - n/a
      - n/a
    * - record
-     - fail, 18 of 20 items
+     - fail, 17 of 20 items
      - n/a
 
 .. end handoff_figures checks
@@ -958,32 +958,32 @@ Verdicts: ``knn_top`` FAIL, ``knn_part`` PASS.
      - knn_top
      - knn_part
    * - Worst setup slack (ns)
-     - -0.02925
-     - 0.018
+     - -0.03347
+     - 0.01259
    * - Worst hold slack (ns)
-     - -0.03567
-     - 0.006371
+     - -0.0267
+     - 0.002613
    * - Clock skew, own registers (ns)
-     - 0.2025
-     - 0.09504
+     - 0.211
+     - 0.1285
    * - Port register skew (ns)
-     - 0.04842
-     - 0.02989
+     - 0.05569
+     - 0.04185
    * - Clock slew at TT (ps)
-     - 40.02
-     - 59.92
+     - 52.12
+     - 55.08
    * - Die area (um2)
      - 2.887e+05
      - 2.406e+04
    * - Utilization (%)
-     - 69.85
-     - 54.61
+     - 69.83
+     - 54.72
    * - Cells at synthesis
      - 20808
      - 36516
    * - Signal wire (um)
-     - 5.885e+05
-     - 2.679e+05
+     - 5.893e+05
+     - 2.642e+05
    * - Router violations
      - 0
      - 0
@@ -991,11 +991,11 @@ Verdicts: ``knn_top`` FAIL, ``knn_part`` PASS.
      - 0
      - 0
    * - Power on the workload (mW)
-     - 523.7
-     - 64.61
+     - 6.653
+     - 64.59
    * - Static drop, worst rail (%)
-     - 1.309
-     - 0.7476
+     - 0.4656
+     - 0.5903
    * - Sustained rate (M queries/s)
      - 138.4
      - 138.4
@@ -1007,6 +1007,10 @@ Verdicts: ``knn_top`` FAIL, ``knn_part`` PASS.
      - 5141
 
 .. end handoff_figures release
+
+The partition's worst setup path ends at an SRAM pin, so its setup slack
+rests on the SRAM's typical view and is an estimate, as are its SIGNOFF
+PASS and every SRAM figure in these notes.
 
 The generated tables in these notes come from
 ``flow/scripts/handoff_figures.py``. Once ``make views`` and both sign-off
@@ -1025,13 +1029,16 @@ Open items
   on 25 pins), the top's ``levels`` check (so its power and drop left the
   partitions out) and flat setup at SS (top -120.00 ps, partition to top
   -3.87 ps).
-* After release 1.0 (run record 024) the partition's whole run gives
-  SIGNOFF PASS, and the top rebuilt on it passes clock slew and ``levels``;
-  open are the top's setup at SS (-29.2 ps, ``u_mbist_ctrl/flush`` into
-  clock gate enables), hold at SS (-35.7 ps, a scan input into a
-  partition; -12.0 ps in shift), data slew on 2 pins (336.7 ps) and flat
-  timing (top setup -29.25 ps, shift hold -4.01 ps). The views in this
-  folder are those of that build, not of release 1.0.
+* With the SRAM's setup and hold checks derated by 10% (run record 025)
+  both levels were rebuilt. The partition's whole run gives SIGNOFF PASS,
+  its SRAM figures estimates. Open at the top are setup at SS (-33.5 ps,
+  ``res_ready`` into the collector), hold at SS (-26.7 ps, scan inputs into
+  a partition; -8.0 ps in shift), data slew on 3 pins (387.4 ps) and flat
+  timing (top setup -123.29 ps, hold at FF top to partition -8.17 ps). The
+  views in this folder are those of that build, not of release 1.0. The
+  top's last whole run failed ``levels``, because the partition's GDS was
+  written again after the partition's run, so the power and drop tables
+  above leave the partitions out at the top (6.65 mW, 0.466%).
 * The SRAMs are abstracts without layout or a slow and fast view (see
   `Hand-off files`_).
 * Capture (``scan_mode`` 1, ``scan_en`` 0) has no mode file, so sign-off has

@@ -226,6 +226,35 @@ lockup latches in the top's chains), and the gate-level BIST over AHB-Lite
 passes its clean and 10 fault runs in 5,141 cycles and rejects the
 swapped-bit copy and a 1,000-cycle limit.
 
+The whole run ``signoff run signoff/knn_top.toml -j 8`` (65 minutes; a
+first start at ``-j 10`` beside flat timing, scan and BIST was killed by the
+kernel's out-of-memory killer after 3 minutes): **SIGNOFF FAIL**, 27 checks
+passed (DRC with no marker, LVS, clocks, routing, crossings, ir, gatesim,
+mutants and the rest); open ``slack`` and ``electrical``; failed ``levels``
+and ``record``:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed
+         fail knn_part: no run of its own has judged this GDS
+   FAIL  record       17 of 20 items passed
+         fail hold_slack_ns: -0.026703, recorded as -0.002247 (within 0.02)
+         fail power_mw: 6.6532, recorded as 523.77 (within 10.5)
+         fail setup_slack_ns: -0.033471, recorded as -0.005959 (within 0.02)
+
+``make views-part``, run after the partition's build, found the input hash
+of the partition's ECO stage changed and ran the ECO stage and its final
+report again (``stamps/eco.sha`` rewritten at 20:16, the final database,
+DEF, netlist and SPEF at 20:18, after the build had ended), but not the
+GDS, which that target does not need. Which input's hash changed was not
+read. The partition's whole run then judged the GDS of
+the first build, and ``make top-eco`` wrote the GDS again from the new
+database, so the file that the top's ``levels`` check names is one that no
+partition run has judged. Without it the top's power and drop leave the
+partitions out: 6.65 mW, 0.431% VDD, 0.466% VSS (run 024, with them:
+523.7 mW, 1.309% and 1.248%). The partition's whole run has to run again on
+the current GDS before the top's.
+
 Not run: an ECO round on the routed database for these misses; it is the
 next step (hold and setup repair after the route, a wire length limit on
 the slew repair).

@@ -45,9 +45,11 @@ TT) and port skew (37.7 ps at SS). Open are setup by 33.5 ps at SS
 repair added), hold at SS and TT (-26.7 ps, scan inputs straight into a
 partition; -8.0 ps in shift), data slew on 3 pins (387.4 ps, behind
 repeaters of the ECO's slew repair) and flat timing across the levels.
-The whole `signoff run` of this build has not yet finished; on run 024's
-build it gave SIGNOFF FAIL with 28 checks passed, among them DRC, LVS and
-`levels`. Every miss stands in `signoff/pending` with its figure.
+Its whole `signoff run` gives SIGNOFF FAIL with 27 checks passed, among
+them DRC and LVS. It also fails `levels`, because `make top-eco` wrote the
+partition's GDS again after the partition's whole run, so no partition run
+has judged that file, and the top's power and drop then leave the
+partitions out (6.65 mW, 0.466%). Every miss stands in `signoff/pending` with its figure.
 
 **RTL freeze** is declared as of commit 63ffd0b's RTL. Since then one
 change has a report as its reason: the top's spine stage for the BIST fail
@@ -84,8 +86,8 @@ which adds no cycle to a BIST run. The outlines at freeze are:
 | `knn_part` SRAM read path | read register behind buffers only, shared by BIST | 640 of 640 bits | runs/025, `make signoff-read-path` |
 | `knn_part` gate-level BIST, clean and one stuck bit per macro | each faulty macro's bit alone, 30,000 cycles | 11 runs pass, 5,125 cycles | runs/025, `make bist-gate-part` |
 | `knn_top` outline | about 2.5:1 | die 845.856 x 341.280 um, core 841.536 x 336.960 um | runs/011 |
-| `knn_top` layout | routed, signed off | rebuilt on the partition with the SRAM check derate (runs/025): routed with 0 violations after the ECO stage, GDS written; whole run of this build not yet finished (run 024's build: SIGNOFF FAIL with 28 checks passed); open: setup -33.5 ps at SS (2 endpoints, `res_ready` into `u_collect/spare_valid`), hold -26.7 ps at SS (scan inputs into `u_part7`; met at FF, +3.6 ps), 3 data pins over 320 ps at SS (387.4 ps). Clock slew 52.1 ps at TT, port skew 37.7 ps. Run 024: setup -29.2 ps, hold -35.7 ps at SS. Release 1.0: setup -48.9 ps, hold met, clock slew 77.4 ps; `--release` SIGNOFF FAIL with 27 checks passed | runs/025, runs/024, runs/023, signoff/pending |
-| `knn_top` static IR drop | at most 2.2% | run 024's build: 1.309% VDD, 1.248% VSS with the partitions at their own runs' power (523.7 mW); this build's whole run has not yet finished | runs/024 |
+| `knn_top` layout | routed, signed off | rebuilt on the partition with the SRAM check derate (runs/025): routed with 0 violations after the ECO stage, GDS written; whole run SIGNOFF FAIL with 27 checks passed (DRC, LVS, clocks, routing, crossings, ir, gatesim, mutants and the rest), failed `levels` (the partition's GDS was written again after its run) and `record`; open: setup -33.5 ps at SS (2 endpoints, `res_ready` into `u_collect/spare_valid`), hold -26.7 ps at SS (scan inputs into `u_part7`; met at FF, +3.6 ps), 3 data pins over 320 ps at SS (387.4 ps). Clock slew 52.1 ps at TT, port skew 37.7 ps. Run 024: setup -29.2 ps, hold -35.7 ps at SS. Release 1.0: setup -48.9 ps, hold met, clock slew 77.4 ps; `--release` SIGNOFF FAIL with 27 checks passed | runs/025, runs/024, runs/023, signoff/pending |
+| `knn_top` static IR drop | at most 2.2% | 0.431% VDD, 0.466% VSS with the partitions left out (`levels` failed); run 024's build, with the partitions at their own runs' power (523.7 mW): 1.309% VDD, 1.248% VSS, and with the partition's drop 1.816% and 1.996% against 3% | runs/025, runs/024 |
 | Four-state reset simulation | no unknown control output | pass | `make reset-check` |
 | Flat timing across both levels, sign-off parasitics | 0 ps | setup at SS top -123.29 ps (8 endpoints, `res_ready` into `u_collect/spare_valid`; the flat sessions count port budgets from both levels' mean), partition to top +17.26 ps, top to partition +35.96 ps, partition +26.91 ps, partition SRAM paths +12.59 ps (estimate); hold at FF top to partition -8.17 ps (1, `g_part_reset[7].retimed_rst_n` into `u_part7/reset_n`), met at SS; shift met. Run 024: top -29.25 ps, shift hold at FF -4.01 ps | runs/025 |
 | Partition's worst hold at FF in flat timing | 0 ps | +13.26 ps (registers), +13.23 ps (SRAM paths, estimate) | runs/025 |
@@ -177,8 +179,8 @@ Only `SIGNOFF PASS` from a full `signoff run` counts as signed off.
                        # simulations, the reset simulation and the checks across levels
 
 CI runs `.ci/run`, which installs what is missing and calls `make ci`. On a
-clean clone of commit 82f5746 with an empty home it passed in 29 minutes on
-15 cores. Build outputs go to `build/`, which may be a link to a
+clean clone of commit a3d49c5 with an empty home it passed in 36 minutes on
+15 cores, beside a sign-off run. Build outputs go to `build/`, which may be a link to a
 scratch disk. `make signoff` takes hours and runs outside CI.
 
 ## Layout of the repository
