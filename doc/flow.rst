@@ -825,7 +825,9 @@ functional mode with the three corners:
   the ECO stage);
 - puts a ``KNN_PATCH_REPEATER`` at the middle of each two-pin net whose
   load is over the slew limit, or, where the middle lies over a partition,
-  gives the net twice the width and spacing. Run 025's three nets over the
+  gives the net a wide-wire rule: three times the minimum width on M4 to
+  M7 (the kit forbids even multiples of the minimum width there, W.3),
+  the minimum on M2 and M3, and twice the spacing. Run 025's three nets over the
   limit ran 195 to 210 um across ``u_part5`` and ``u_part6`` (7.1 kohm and
   29 fF on ``net21294``), and a repeater put at the middle was legalized
   97 um away, beside the driver;

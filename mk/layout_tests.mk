@@ -42,3 +42,33 @@ read-path-fails: $(READ_PATH_BAD) $(READ_PATH_CHANGES) $(SCRIPTS)/check_read_pat
 ci-read-path: $(BIST_CI_NETLIST)
 	$(MAKE) --no-print-directory read-path-part read-path-fails READ_PATH_NETLIST=$(BIST_CI_NETLIST) \
 	  READ_PATH_WORK=$(ROOT)/build/read_path/ci
+
+# Layout rules over the whole die that sign-off's deck samples or cannot
+# reach: widths of an even multiple on M4 to M7, and the spaces at short
+# edges on M1 to M3. Report in build/layout_rules/LEVEL.txt
+LAYOUT_RULES_WORK ?= $(ROOT)/build/layout_rules
+LAYOUT_RULES_THREADS ?= 4
+LAYOUT_RULES = python3 $(SCRIPTS)/check_layout_rules.py --threads $(LAYOUT_RULES_THREADS)
+
+.PHONY: layout-rules layout-rules-part layout-rules-top layout-rules-fails
+
+layout-rules:
+	@failed=""; for level in part top; do \
+	  $(MAKE) --no-print-directory layout-rules-$$level || failed="$$failed $$level"; done; \
+	  if [ -n "$$failed" ]; then echo "layout-rules: FAIL$$failed"; exit 1; fi; echo "layout-rules: PASS"
+
+layout-rules-part: $(PART_VIEWS)/6_final.gds
+	@mkdir -p $(LAYOUT_RULES_WORK)
+	@$(LAYOUT_RULES) $< --report $(LAYOUT_RULES_WORK)/knn_part.txt 2>&1 | tee $(LAYOUT_RULES_WORK)/knn_part.log; \
+	  exit $${PIPESTATUS[0]}
+
+layout-rules-top: $(TOP_VIEWS)/6_final.gds
+	@mkdir -p $(LAYOUT_RULES_WORK)
+	@$(LAYOUT_RULES) $< --report $(LAYOUT_RULES_WORK)/knn_top.txt 2>&1 | tee $(LAYOUT_RULES_WORK)/knn_top.log; \
+	  exit $${PIPESTATUS[0]}
+
+# The check must find each fault of a layout drawn with them, and no other
+layout-rules-fails:
+	@mkdir -p $(LAYOUT_RULES_WORK)
+	@$(LAYOUT_RULES) --bad-case $(LAYOUT_RULES_WORK)/bad_case.gds 2>&1 | tee $(LAYOUT_RULES_WORK)/bad_case.log; \
+	  exit $${PIPESTATUS[0]}

@@ -52,7 +52,8 @@ test: lock-check model-check bench-top bench-top-engines2 bench-part mutants-top
 ci:
 	$(MAKE) --no-print-directory ci-steps TOP_PART_VIEWS=$(PART_PLACED_VIEWS) TOP_PART_DEPS='$(PART_PLACED_ABSTRACT)'
 
-ci-steps: test ci-flow ci-scan ci-bist-gate ci-read-path early-part early-top ci-top-sdc check-floorplan-fails
+ci-steps: test ci-flow ci-scan ci-bist-gate ci-read-path early-part early-top ci-top-sdc check-floorplan-fails \
+  layout-rules-fails
 
 # the chains stitched at global placement, and the check's failure on a bad copy
 ci-scan: $(PART_RESULTS)/3_3_place_gp.odb

@@ -24,8 +24,8 @@
 #  - hold buffers taken out of the worst setup paths (eco_unhold.tcl), as
 #    the ECO stage's first session does;
 #  - a repeater at the middle of each two-pin net whose load is over the
-#    slew limit at any corner, or twice the width and spacing on the net
-#    where its middle lies over a partition;
+#    slew limit at any corner, or a wide-wire rule on the net where its
+#    middle lies over a partition;
 #  - setup by sizing alone, then hold by repair_timing, both with the
 #    functional constraints and their margins;
 #  - delay buffers in front of each endpoint that a list step found under
@@ -207,7 +207,7 @@ knn_eco_unhold $setup_margin [expr {$hold_margin + 5}]
 
 # Slew: a repeater at the middle of each two-pin net whose load is over
 # the limit at any corner, or, where the middle lies over a partition, a
-# rule of twice the width and spacing on the net. Run 025's routed top had
+# wide-wire rule on the net. Run 025's routed top had
 # three loads over 320 ps at SS, each a BUFx16f at the end of a 195 um wire
 # from another BUFx16f across a partition (net21294: 7.1 kohm, 5.65 kohm of
 # it in the run over u_part5, and 29 fF in sign-off's extraction); a
@@ -262,7 +262,7 @@ proc knn_patch_slew { block cell } {
     set over [knn_patch_over_block $block $x $y]
     if { $over != "" } {
       lappend ::knn_patch_wide_nets [$net getName]
-      puts [format "PATCH: slew at %s, the %.1f um net %s crosses %s: twice the width and spacing" \
+      puts [format "PATCH: slew at %s, the %.1f um net %s crosses %s: wide-wire rule" \
         $name $span [$net getName] $over]
       continue
     }
@@ -427,9 +427,12 @@ foreach net [$block getNets] {
 }
 puts "PATCH: $changed nets changed; the wires of all $dropped routed nets dropped"
 # The rule goes on after the repairs: assigned before them, the setup
-# repair's first pin swap crashed in the global router (addDirtyNet)
+# repair's first pin swap crashed in the global router (addDirtyNet).
+# Widen M4 to M7 three times, an odd multiple: the kit forbids a width of
+# an even multiple of the minimum on these layers (W.3), and M2 and M3,
+# which have no such rule, keep their width for pin access.
 if { [llength $::knn_patch_wide_nets] > 0 } {
-  create_ndr -name knn_patch_wide -width {*2} -spacing {*2}
+  create_ndr -name knn_patch_wide -width {M1:M3 *1 M4:M7 *3 M8:M9 *1} -spacing {M1:M9 *2}
   foreach name $::knn_patch_wide_nets {
     assign_ndr -ndr knn_patch_wide -net $name
   }
