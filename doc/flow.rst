@@ -883,6 +883,33 @@ obstructions), the row orientations, the pin edges and the ``core_clk``
 position. ``tests/cases/knn_part_bad_floorplan.def`` holds a turned macro and
 a result pin on the north edge, and the check must reject both.
 
+``make layout-rules`` measures two groups of the kit's rules over the whole
+GDS of each level (``check_layout_rules.py``, KLayout in hierarchical mode).
+Sign-off's DRC runs the flow's deck on a fifth of the top's 10 um windows,
+and the deck codes the M1 to M3 spacing rules so that a marker touching an
+edge of another length class is dropped, which drops every gap at a line
+end. The check measures:
+
+- W.3 on M4 to M7: no width across a wire of any length, and no edge
+  across a wire up to the layer's maximum width, may be an even multiple of
+  the layer's minimum (24 nm on M4 and M5, 32 nm on M6 and M7);
+- S.1 to S.5 on M1 to M3, by the whole lengths of the two facing edges:
+  18 nm between edges over 36 nm, 25 nm from an edge of at most 36 nm to a
+  longer one, 27 nm between two edges of 24 to 36 nm, and 31 nm where one
+  is under 24 nm; and S.6, 20 nm between corners that do not overlap in
+  projection.
+
+The kit's cells break the M1 rules among their own shapes, so on M1 only
+the shapes near the M1 that the layout adds beyond the cells' own are
+measured (the router's via pads beyond the pins, the rails where they leave
+the cells' rails), and a marker counts where it touches that M1. Every
+marker fails the check, including those in the M1 classes that sign-off
+counts as broken by stock blocks. ``make layout-rules-fails`` draws a layout
+with one fault of each kind beside clean neighbours and requires exactly
+those faults; CI runs it. The check does not measure W.4 (a wide wire may
+not span an even number of tracks) or AUX.4 (a wide wire's edge may not
+lie on a track's edge), which the deck does not code either.
+
 ``make ci-flow`` fails on an SDC warning that a name matches nothing in any
 log up to global placement, on an unconstrained endpoint, on a supply pin off
 its net or a grid that does not reach every instance, and on any floorplan

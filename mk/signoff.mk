@@ -12,7 +12,8 @@ TOP_SIGNOFF = $(SIGNOFF_RUNS)/knn_top
 # partition's run must sit at build/signoff/knn_part, where the top's levels
 # check looks for it.
 signoff:
-	@failed=""; for target in views-rebuilt signoff-part signoff-top signoff-scan signoff-bist signoff-read-path reset-check signoff-checks; do \
+	@failed=""; for target in views-rebuilt signoff-part signoff-top signoff-scan signoff-bist signoff-read-path reset-check signoff-checks \
+	  layout-rules; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
 	  $(MAKE) --no-print-directory signoff-summary; \
 	  if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; echo "signoff: PASS"

@@ -144,8 +144,9 @@ class Checker:
                      if (lambda box: (box.left, box.bottom, box.right, box.top))(item[1].bbox().enlarged(1, 1))
                      in touching]
             self.cell_markers += left - len(found)
+        # Place a marker at the shorter edge: a whole long edge may run for microns
         for rule, pair, detail in found:
-            self.add(rule, pair, detail)
+            self.add(rule, min(pair.first, pair.second, key=lambda edge: edge.length()), detail)
 
     # M1 outside the kit's cells and the SRAM macros, less what lies on the
     # cells' own M1 (the rails over the cells' rails): the router's via

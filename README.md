@@ -176,6 +176,9 @@ Only `SIGNOFF PASS` from a full `signoff run` counts as signed off.
     make views         # LEF, Liberty, SDC, chain maps, pin lists, BIST map and manifest
                        # of both levels into views/; make views-check compares them
     make read-path-part  # SRAM read data reaches its register through buffers only
+    make layout-rules  # the kit's W.3 on M4 to M7 and the M1 to M3 spaces at short
+                       # edges over each level's whole GDS, which sign-off's deck
+                       # samples or misses; make layout-rules-fails runs its bad case
     make bist-gate-top # gate-level BIST over AHB-Lite on the routed netlists
     make               # every result from committed files
     make signoff       # make, then the whole sign-off of both levels, the scan shift
