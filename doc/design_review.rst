@@ -344,7 +344,7 @@ timing run on its database; one hold endpoint still misses at SS and TT
      - In the rebuilt top two data pins read over 320 ps in every mode and corner (``wire21242/A`` 336.7 ps at SS, ``wire21963/A`` 331.5 ps), inputs of BUFx16f repeaters.
      - medium
      - Cause read in run record 025: the pins over (``wire13887/A`` 387.4 ps at SS, ``wire13920/A`` 331.4 ps) are scan-out repeaters about 200 um from BUFx16f repeaters that the ECO's slew repair placed on placement estimates (``wire21295``, ``wire21292``). Each of the three nets runs 194 to 210 um across ``u_part5`` or ``u_part6`` (``net21294``: 7.1 kohm, 5.65 kohm of it over ``u_part5``, 29 fF), where no repeater can stand: one put at the middle was legalized 97 um away, beside the driver. The post-route round gives such a net a wide-wire rule: three times the minimum width on M4 to M7, an odd multiple (W.3 forbids even ones there), and twice the spacing.
-     - Run record 026: no pin over 320 ps in any mode or corner, worst ``wire13992/A`` 316.7 ps at SS. The wider rule broke M4.W.3 (an M4 width an even multiple of the minimum): 2 DRC markers at the east edge of ``u_part6``, and M5.W.3 where sign-off's windows did not look (at 402.444, 4.932 um). Run record 027: the rule is three times the minimum; the rebuilt top's round had not finished when the record was written, so neither the slew nor the W.3 markers have been measured on it
+     - Run record 026: no pin over 320 ps in any mode or corner, worst ``wire13992/A`` 316.7 ps at SS. The wider rule broke M4.W.3 (an M4 width an even multiple of the minimum): 2 DRC markers at the east edge of ``u_part6``, in the fifth of the windows that the deck ran on; the widened segments on M5 and elsewhere went unread. Run record 027: the rule is three times the minimum; the rebuilt top's round had not finished when the record was written, so neither the slew nor the W.3 markers have been measured on it
    * - DR59
      - The constraint files derate ``fakeram_256x64`` with ``set_timing_derate -cell_delay`` alone, which scales its clock-to-output arcs and leaves its setup and hold checks at the typical view's 50 ps, where the specification's search step budgets 55 ps. The partition's worst setup paths end at these checks.
      - high

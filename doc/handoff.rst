@@ -829,7 +829,10 @@ What was checked
 The tables below are generated (``make handoff-figures``) from the
 partition's whole run on run record 025's build (SIGNOFF PASS, its SRAM
 figures estimates) and run record 026's whole run of the top (SIGNOFF
-FAIL).
+FAIL). The partition views in this folder now come from run record 027's
+rebuild, whose whole run gives SIGNOFF OPEN (output hold at FF -1.0 ps on
+``mbist_fail[5]``); the tables were not generated again, because the top
+has no whole run on that build yet.
 
 .. begin handoff_figures checks
 
@@ -1034,7 +1037,16 @@ Open items
   ``scan_in[39]`` into ``u_part7/scan_in[3]``), 2 DRC markers of an M4
   width rule where the round widened a net across a partition, and flat
   timing (top setup -81.63 ps on port budgets, shift hold at FF -0.12 ps).
-  The views in this folder are those of that build, not of release 1.0.
+  The top's views in this folder are those of that build, not of release
+  1.0.
+* Run record 027 rebuilt the partition in an empty build folder: another
+  layout, whose views replace run record 025's, SIGNOFF OPEN on a 1.0 ps
+  output hold miss at FF. Over the whole GDS (``make layout-rules``) it has
+  1,484 M3.S.2 markers, signal M3 21 nm from the 34 nm ends of the supply
+  grid's M3 via pads against 25 nm, and 15,260 M1 markers around the vias
+  onto cell pins; sign-off's deck does not report these gaps at short
+  edges. The top's rebuild on it, with a wide-wire rule of three times the
+  minimum width, was not finished in that run.
 * The SRAMs are abstracts without layout or a slow and fast view (see
   `Hand-off files`_).
 * Capture (``scan_mode`` 1, ``scan_en`` 0) has no mode file, so sign-off has

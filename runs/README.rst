@@ -306,3 +306,12 @@ only; it is repaired after the tree.
      - 0
      - 0 router markers
      - core 841.536 x 336.960 um
+   * - `027 <027_layout_rules.rst>`_
+     - knn_part
+     - rebuilt from synthesis in an empty build folder, another layout; whole run SIGNOFF OPEN, 29 checks pass, output hold at FF open; over the whole GDS no W.3 marker, 1,484 M3.S.2 and 15,260 M1 markers at short edges
+     - +11.2
+     - 0
+     - -1.0 at FF (``mbist_fail[5]`` output)
+     - 0
+     - 0 router markers, 0 in sign-off's windows; 16,744 over the whole GDS (``make layout-rules``)
+     - 22,711 core

@@ -28,17 +28,32 @@ Release 1.0 is the build described below (section Release 1.0): both
 levels rebuilt by `make signoff` from an empty build folder, with the
 `signoff run --release` of each level. Neither level is signed off in it.
 
-`knn_part` is **signed off**, with its SRAM figures as estimates. The
-SRAM's setup and hold checks carry the specification's 10% derate (55 ps
-each), and the whole `signoff run signoff/knn_part.toml --record` on the
-partition that the committed flow builds with it gives SIGNOFF PASS
-(29 checks) and recorded runs/signoff.csv (runs/025). `fakeram_256x64` has
-a typical view only, so every figure that ends at an SRAM pin, the
-partition's setup slack among them, is an estimate. In release 1.0 the
-partition missed data slew at FF on 7 pins by up to 3.6 ps.
+`knn_part` is **not signed off** in its current build. Rebuilt from
+synthesis in an empty build folder (runs/027), the committed flow gave a
+layout other than run record 025's, and its whole `signoff run
+signoff/knn_part.toml` gives SIGNOFF OPEN: 29 checks pass, and output hold
+at FF misses by 1.0 ps on one port (`mbist_fail[5]`), which stands in
+`signoff/pending`. Run record 025's build of the same flow gave SIGNOFF
+PASS and recorded runs/signoff.csv; the rebuild's figures lie within its
+2% (`record` 19 of 19). The SRAM's setup and hold checks carry the
+specification's 10% derate (55 ps each). `fakeram_256x64` has a typical
+view only, so every figure that ends at an SRAM pin, the partition's setup
+slack among them, is an estimate. In release 1.0 the partition missed data
+slew at FF on 7 pins by up to 3.6 ps.
 
-The top is **not signed off**. On the partition with the SRAM check
-derate, its ECO stage is now followed by a post-route round timed as
+Sign-off's DRC samples a fifth of a large die's windows, and its deck
+cannot report a gap at a short edge on M1 to M3, so `make layout-rules`
+measures those rules and W.3 over the whole GDS. On the rebuilt partition
+it finds no W.3 marker, 1,484 M3.S.2 markers (signal M3 21 nm from the ends
+of the supply grid's M3 via pads, against 25 nm) and 15,260 M1 markers
+around the vias onto cell pins, classes that sign-off counts as broken by
+stock blocks. These are open misses; the router has no rule for them yet.
+
+The top is **not signed off**. Its committed views and the figures below
+are run record 026's build, on run record 025's partition; its rebuild on
+the rebuilt partition, whose post-route round widens nets three times the
+minimum width, had not finished when this was written (runs/027). On the
+partition with the SRAM check derate, its ECO stage is now followed by a post-route round timed as
 sign-off times it (runs/026): sign-off's own extraction, the constraints
 read in sign-off's order, sign-off's net names and the clock gate cells
 without the condition that hides registers in shift mode. Sign-off's
@@ -50,7 +65,7 @@ clock slew and port skew. One hold endpoint misses: `scan_in[39]` into
 mbist, which the round's hold repair read as met on a placement estimate
 of the port net. Flat timing across the levels misses setup on port
 budgets that it counts from both levels' mean clock arrival, and one shift
-hold at FF by 0.12 ps. Its whole `signoff run` gives SIGNOFF FAIL with 26 checks passed, among them LVS, routing, clocks, crossings, power, ir, gatesim and mutants, and `levels` on its items (the partition's own run judged its GDS), so the top's power counts the partitions again (523.4 mW, drop 1.308% VDD, 1.247% VSS). It fails DRC on 2 markers of an M4 width rule where the round widened a net across a partition, and `electrical` and `levels` only on pending rows that the run found empty (removed since). Every miss stands in
+hold at FF by 0.12 ps. Its whole `signoff run` gives SIGNOFF FAIL with 26 checks passed, among them LVS, routing, clocks, crossings, power, ir, gatesim and mutants, and `levels` on its items (the partition's own run judged its GDS), so the top's power counts the partitions again (523.4 mW, drop 1.308% VDD, 1.247% VSS). It fails DRC on 2 markers of an M4 width rule (M4.W.3) where the round widened a net across a partition to twice the minimum width (the deck ran on 595 of 2,975 windows, so the other widened segments, on M5 too, went unread), and `electrical` and `levels` only on pending rows that the run found empty (removed since). Every miss stands in
 `signoff/pending` with its figure.
 
 **RTL freeze** is declared as of commit 63ffd0b's RTL. Since then one
@@ -78,18 +93,19 @@ which adds no cycle to a BIST run. The outlines at freeze are:
 | Dispatch queue depth | smallest with 5% rate margin | 4 entries | runs/006 |
 | `knn_part` outline | | die 188.784 x 127.440 um, core 184.464 x 123.120 um | runs/009 |
 | `knn_part` utilization, routed | 53% at the outline | 53.7% | runs/012 |
-| `knn_part` sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded (estimate at the SRAM pins); release 1.0: SIGNOFF FAIL on data slew at FF | runs/025, runs/023 |
-| `knn_part` setup / hold, routed, all modes and corners | 0 ps | +12.59 ps at SS, ring writer into an SRAM write-data pin (estimate) / +2.61 ps at FF, `mbist_fail[5]` output (register paths +12.98 ps, SRAM inputs +13.23 ps, estimate) | runs/025 |
-| `knn_part` search step after the tree / routed | 0 ps | +22.67 ps / +12.91 ps, read registers into SRAM address pins (estimates) | runs/025 |
-| `knn_part` static IR drop | at most 0.8% | 0.590% VSS, 0.583% VDD (release 1.0: 0.746%, 0.507%) | runs/025 |
-| `knn_part` DRC, LVS, router markers | none | 0, pass, 0 | runs/025 |
-| `knn_part` clock slew at TT, data slew | 60 ps, 320 ps | 55.08 ps; 296.8 ps at SS, none over (release 1.0: 59.55 ps; 7 pins over at FF, worst 323.6 ps) | runs/025 |
-| `knn_part` scan chains | 4 of at most 2,000 flops | 1,094 to 1,095, 42 lockup latches; shift simulation passes on the signed-off netlist (4,378 flops) | runs/008, runs/025 |
-| `knn_part` SRAM read path | read register behind buffers only, shared by BIST | 640 of 640 bits | runs/025, `make signoff-read-path` |
-| `knn_part` gate-level BIST, clean and one stuck bit per macro | each faulty macro's bit alone, 30,000 cycles | 11 runs pass, 5,125 cycles | runs/025, `make bist-gate-part` |
+| `knn_part` sign-off | SIGNOFF PASS | rebuilt in an empty build folder: SIGNOFF OPEN, 29 checks pass, output hold at FF open (-1.0 ps); run 025's build of the same flow: SIGNOFF PASS, recorded (estimate at the SRAM pins); release 1.0: SIGNOFF FAIL on data slew at FF | runs/027, runs/025, runs/023 |
+| `knn_part` setup / hold, routed, all modes and corners | 0 ps | +11.15 ps at SS, crossbar read register into an SRAM address pin (estimate) / -1.0 ps at FF in shift, -0.8 ps in func and mbist, `mbist_fail[5]` output (register paths +9.62 ps); run 025: +12.59 ps / +2.61 ps | runs/027, runs/025 |
+| `knn_part` search step after the tree / routed | 0 ps | run 025's build: +22.67 ps / +12.91 ps, read registers into SRAM address pins (estimates); not read on the rebuild | runs/025 |
+| `knn_part` static IR drop | at most 0.8% | 0.696% VSS, 0.587% VDD (run 025: 0.590%, 0.583%; release 1.0: 0.746%, 0.507%) | runs/027 |
+| `knn_part` DRC (50 of 247 windows), LVS, router markers | none | 0, pass, 0 | runs/027 |
+| `knn_part` clock slew at TT, data slew | 60 ps, 320 ps | 45.82 ps; 299.0 ps at SS, none over (run 025: 55.08 ps, 296.8 ps; release 1.0: 59.55 ps, 7 pins over at FF, worst 323.6 ps) | runs/027 |
+| `knn_part` scan chains | 4 of at most 2,000 flops | 1,094 to 1,095, 42 lockup latches; shift simulation passes on run 025's signed-off netlist (4,378 flops), not run on the rebuild | runs/008, runs/025 |
+| `knn_part` SRAM read path | read register behind buffers only, shared by BIST | 640 of 640 bits on run 025's netlist, not run on the rebuild | runs/025, `make signoff-read-path` |
+| `knn_part` gate-level BIST, clean and one stuck bit per macro | each faulty macro's bit alone, 30,000 cycles | 11 runs pass, 5,125 cycles on run 025's netlist, not run on the rebuild | runs/025, `make bist-gate-part` |
 | `knn_top` outline | about 2.5:1 | die 845.856 x 341.280 um, core 841.536 x 336.960 um | runs/011 |
 | `knn_top` layout | routed, signed off | post-route ECO round on the partition with the SRAM check derate (runs/026): routed with 0 violations, GDS written; whole run SIGNOFF FAIL with 26 checks passed (LVS, routing, clocks, crossings, power, ir, gatesim, mutants and the rest); failed DRC (2 markers of M4.W.3, the round's wider rule), `record`, and `electrical` and `levels` on stale pending rows (their items pass); open: hold -26.96 ps at SS and -10.31 ps at TT (`scan_in[39]` into `u_part7/scan_in[3]`; FF +2.59 ps). Setup met (worst register path +8.8 ps at SS), data slew worst 316.7 ps, shift hold +6.19 ps at FF, clock slew 52.1 ps at TT, port skew 36.7 ps. Run 025: setup -33.5 ps, hold -26.7 ps, 3 slew pins. Release 1.0: setup -48.9 ps, hold met, clock slew 77.4 ps; `--release` SIGNOFF FAIL with 27 checks passed | runs/026, runs/025, runs/023, signoff/pending |
 | `knn_top` static IR drop | at most 2.2% | 1.308% VDD, 1.247% VSS with the partitions at their own runs' power (523.4 mW); with the partition's own 0.583% and 0.590% the two levels add up to 1.891% and 1.837% against 3% | runs/026 |
+| Layout rules over the whole die: W.3 on M4 to M7, spaces at short edges on M1 to M3 | no marker | `knn_part`: W.3 none; M3.S.2 1,484 (21 nm from the supply grid's via pad ends, against 25 nm); M1.S.2, S.4, S.5, S.6 15,260 around the vias onto cell pins (classes sign-off counts as stock). `knn_top`: not measured yet | runs/027, `make layout-rules` |
 | Four-state reset simulation | no unknown control output | pass | `make reset-check` |
 | Flat timing across both levels, sign-off parasitics | 0 ps | setup at SS top -81.63 ps (7 endpoints, `pt_valid` into the ingress head gate's enable; the flat sessions count port budgets from both levels' mean), partition to top +16.62 ps, top to partition +35.66 ps, partition +26.91 ps, partition SRAM paths +12.59 ps (estimate); hold at FF top to partition +2.01 ps, top +6.19 ps, met at SS; shift hold at FF top -0.12 ps (1, `res_ready` into `u_collect/stream_open`). Run 025: top -123.29 ps, hold at FF top to partition -8.17 ps | runs/026 |
 | Partition's worst hold at FF in flat timing | 0 ps | +13.26 ps (registers), +13.23 ps (SRAM paths, estimate) | runs/026 |
@@ -99,9 +115,10 @@ which adds no cycle to a BIST run. The outlines at freeze are:
 | Scan shift simulation, routed | every chain | 40 chains, 41,391 flops, 108 lockup latches in the top's chains, pass | runs/026 |
 | Gate-level BIST of the routed top over AHB-Lite | each faulty macro's bit alone, 30,000 cycles | clean and 10 fault runs pass, 5,141 cycles; swapped-bit copy and a 1,000-cycle limit rejected | runs/026, `make signoff-bist` |
 
-The partition figures are from the whole `signoff run signoff/knn_part.toml
---record` on the partition that the committed flow builds, which gave
-SIGNOFF PASS and recorded runs/signoff.csv (runs/025). Figures marked as
+The partition figures are from the whole `signoff run
+signoff/knn_part.toml` on the partition rebuilt in run record 027 (SIGNOFF
+OPEN); runs/signoff.csv holds run record 025's recorded figures, since a
+run records only on a pass. Figures marked as
 estimates rest on the typical view of `fakeram_256x64`, its only view, with
 10% derates on its delays and on its setup and hold checks.
 
