@@ -120,4 +120,13 @@ stock blocks, and the check fails on them all the same. Not fixed in this run: t
 to keep 25 nm from edges of at most 36 nm on M2 and M3, and both levels
 routed again.
 
-TOP_RESULTS
+The top
+-------
+
+The top's flow ran from synthesis on the rebuilt partition's views: the
+flow's stages to the final report in 1 h 50 min on 12 threads, beside the
+partition's sign-off runs, then the ECO stage on 14 threads in 68 minutes.
+The post-route round, with the wide-wire rule of three times the minimum
+width, had not finished its route when this record was written, so the
+top has no GDS of this build yet, and neither ``make layout-rules-top`` nor
+sign-off's DRC has run on it.
