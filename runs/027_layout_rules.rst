@@ -126,7 +126,52 @@ The top
 The top's flow ran from synthesis on the rebuilt partition's views: the
 flow's stages to the final report in 1 h 50 min on 12 threads, beside the
 partition's sign-off runs, then the ECO stage on 14 threads in 68 minutes.
-The post-route round, with the wide-wire rule of three times the minimum
-width, had not finished its route when this record was written, so the
-top has no GDS of this build yet, and neither ``make layout-rules-top`` nor
-sign-off's DRC has run on it.
+
+The post-route round crashed twice in its setup repair, at the first cell
+swap, in the global router's net update:
+
+.. code-block:: text
+
+   PATCH: 0 slew repeaters, 2 nets widened
+   [INFO RSZ-0094] Found 6 endpoints with setup violations.
+   Signal 11 received
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+    3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*)
+    4# odb::dbInst::swapMaster(odb::dbMaster*)
+    5# rsz::BaseMove::replaceCell(sta::Instance*, sta::LibertyCell const*)
+    6# rsz::SizeUpMove::doMove(sta::Path const*, float)
+
+Run record 026's round had had no endpoint to size after taking hold
+buffers off, and had crashed the same way on a pin swap before that, so
+its sizing had never run. Plain ``swapMaster`` calls in short sessions on
+the same database, with and without the router's layer settings and the
+placement estimate, did not crash, and neither moving the router's layer
+settings after the repairs nor setting the parasitics source to placement
+before them helped (two starts). With the database's detailed routes
+present, the repairs update the global router incrementally, which has no
+routes of its own in this session. The round now drops every signal wire
+before its edits (they were dropped after them before) and reads the
+extraction again; the timing it reads is unchanged by the drop (SS setup
+-13.67 ps and hold +12.88 ps before and after). On the third start the
+setup repair sized its way to 0 ps at SS (the scan lockup latch's
+borrowing), hold stayed at +12.88 ps at SS and +10.05 ps at FF, 3 delay
+buffers went in for other modes' hold, and two nets (``net20086`` and
+``net20131``, 195 um across ``u_part6``) took the wide-wire rule:
+
+.. code-block:: text
+
+   PATCH: slew at wire19288/A, the 195.3 um net net20086 crosses u_part6: wide-wire rule
+   PATCH: slew at wire19986/A, the 194.8 um net net20131 crosses u_part6: wide-wire rule
+   PATCH after the edits (changed nets estimated): SS setup 0.00 ps (scan_lockup_2_178/D),
+     SS hold 14.12 ps, TT hold 11.09 ps, FF hold 10.05 ps
+   PATCH: 50 nets changed, 0 more wires dropped
+
+This start ran the round's route step by hand, with the make recipe's own
+command, after ``make build/flow/knn_top/stamps/patch.sha`` had stamped the
+changed script: the list sessions' inputs had not changed since the second
+start wrote their lists. Its route had not finished when this record was
+written, so the top has no GDS of this build yet, and neither ``make
+layout-rules-top`` nor sign-off's DRC has run on it. Three clock delay pins
+over the slew limit (``knn_top_clock_delay_1609/A`` and two more on
+``net14207``, not a two-pin net) were left alone by the round; their
+figures are not yet read from sign-off.

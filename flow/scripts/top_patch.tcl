@@ -202,6 +202,21 @@ remove_fillers
 estimate_parasitics -placement
 knn_patch_read_spef
 
+# Drop every signal wire before the edits, then read the extraction again.
+# With detailed routes in the database the repairs update the global router
+# incrementally, which has no routes of its own in this session, and the
+# setup repair's first cell swap crashed there (addDirtyNet).
+set dropped 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr dropped
+  }
+}
+puts "PATCH: the wires of all $dropped routed nets dropped"
+knn_patch_read_spef
+knn_patch_report "after the wires were dropped"
+
 # Setup: hold buffers off the worst paths, as in the ECO stage
 knn_eco_unhold $setup_margin [expr {$hold_margin + 5}]
 
@@ -402,8 +417,8 @@ dict for {name at} $wanted {
 puts "PATCH: [expr {[llength [$block getInsts]] - [llength $held]}] cells free, [llength $held] held"
 check_placement -verbose
 
-# Every signal wire is dropped and routed again, the nets whose pins are
-# unchanged along their guides in the start database. Keeping the wires of
+# Every signal net is routed again, the nets whose pins are unchanged
+# along their guides in the start database. Keeping the wires of
 # the unchanged nets did not converge: the detailed router's first pass over
 # the 76 changed nets of run 025's top swept the die in 16 minutes on 12
 # threads and left 721 violations (676 of them spacing on M1 and M2, spread
@@ -425,7 +440,7 @@ foreach net [$block getNets] {
     incr dropped
   }
 }
-puts "PATCH: $changed nets changed; the wires of all $dropped routed nets dropped"
+puts "PATCH: $changed nets changed, $dropped more wires dropped"
 # The rule goes on after the repairs: assigned before them, the setup
 # repair's first pin swap crashed in the global router (addDirtyNet).
 # Widen M4 to M7 three times, an odd multiple: the kit forbids a width of
