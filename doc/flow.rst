@@ -821,6 +821,10 @@ sessions in shift and mbist mode then write every hold endpoint under
 ``KNN_PATCH_LIST_MARGIN`` (5 ps) at any corner. The route session, in
 functional mode with the three corners:
 
+- drops every signal wire and reads the extraction again, so that the
+  repairs do not update the global router, which has no routes of its own
+  in the session (with the wires in place the first cell swap of the setup
+  repair crashed there);
 - takes hold buffers off the worst setup paths (``eco_unhold.tcl``, as in
   the ECO stage);
 - puts a ``KNN_PATCH_REPEATER`` at the middle of each two-pin net whose
@@ -836,8 +840,8 @@ functional mode with the three corners:
 - puts ``KNN_PATCH_HOLD_CELL`` buffers in front of each listed endpoint for
   what is left of the list's shortfall after the hold that the repair
   added at the pin, where the pin's setup allows;
-- legalizes the new and resized cells with every other cell held, drops
-  every signal wire, routes globally afresh, puts every unchanged net's
+- legalizes the new and resized cells with every other cell held, routes
+  globally afresh, puts every unchanged net's
   guides back from the start database (``eco_guides.tcl``), routes in
   detail and fills, as the ECO stage's third session does.
 
