@@ -202,8 +202,8 @@ Only `SIGNOFF PASS` from a full `signoff run` counts as signed off.
                        # simulations, the reset simulation and the checks across levels
 
 CI runs `.ci/run`, which installs what is missing and calls `make ci`. On a
-clean clone of commit 929e9b0 with an empty home it passed in 34 minutes on
-15 cores. Build outputs go to `build/`, which may be a link to a
+clean clone of commit 750e5f0 with an empty home it passed in 36 minutes on
+15 cores, beside a routing run of the top. Build outputs go to `build/`, which may be a link to a
 scratch disk. `make signoff` takes hours and runs outside CI.
 
 ## Layout of the repository
