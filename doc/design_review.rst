@@ -344,7 +344,7 @@ timing run on its database; one hold endpoint still misses at SS and TT
      - In the rebuilt top two data pins read over 320 ps in every mode and corner (``wire21242/A`` 336.7 ps at SS, ``wire21963/A`` 331.5 ps), inputs of BUFx16f repeaters.
      - medium
      - Cause read in run record 025: the pins over (``wire13887/A`` 387.4 ps at SS, ``wire13920/A`` 331.4 ps) are scan-out repeaters about 200 um from BUFx16f repeaters that the ECO's slew repair placed on placement estimates (``wire21295``, ``wire21292``). Each of the three nets runs 194 to 210 um across ``u_part5`` or ``u_part6`` (``net21294``: 7.1 kohm, 5.65 kohm of it over ``u_part5``, 29 fF), where no repeater can stand: one put at the middle was legalized 97 um away, beside the driver. The post-route round gives such a net a wide-wire rule: three times the minimum width on M4 to M7, an odd multiple (W.3 forbids even ones there), and twice the spacing.
-     - Run record 026: no pin over 320 ps in any mode or corner, worst ``wire13992/A`` 316.7 ps at SS. The wider rule broke M4.W.3 (an M4 width an even multiple of the minimum): 2 DRC markers at the east edge of ``u_part6``, in the fifth of the windows that the deck ran on; the widened segments on M5 and elsewhere went unread. Run record 027: the rule is three times the minimum; the rebuilt top's round had not finished when the record was written, so neither the slew nor the W.3 markers have been measured on it
+     - Run record 026: no pin over 320 ps in any mode or corner, worst ``wire13992/A`` 316.7 ps at SS. The wider rule broke M4.W.3 (an M4 width an even multiple of the minimum): 2 DRC markers at the east edge of ``u_part6``, in the fifth of the windows that the deck ran on; the widened segments on M5 and elsewhere went unread. Run record 027: the rule is three times the minimum; on the rebuilt top's GDS ``make layout-rules`` finds no W.3 marker over the whole die. Its slew has not yet been read from sign-off
    * - DR59
      - The constraint files derate ``fakeram_256x64`` with ``set_timing_derate -cell_delay`` alone, which scales its clock-to-output arcs and leaves its setup and hold checks at the typical view's 50 ps, where the specification's search step budgets 55 ps. The partition's worst setup paths end at these checks.
      - high
@@ -364,4 +364,4 @@ timing run on its database; one hold endpoint still misses at SS and TT
      - Sign-off's DRC runs the flow's KLayout deck on a fifth of the top's 10 um windows, and the deck codes the M1 to M3 spacing rules so that a marker touching an edge of another length class is dropped. A line end always touches its wire's long sides, so no gap at a short edge is ever reported, and W.3 is looked for only on shapes shorter than 481 nm.
      - high
      - ``make layout-rules`` measures W.3 on M4 to M7 and S.1 to S.6 on M1 to M3 over the whole GDS of each level, by the whole lengths of the facing edges, and fails on any marker; its bad case runs in CI. It is run on the rebuilt partition; the router is not yet given a rule that keeps signal wires 25 nm from edges of at most 36 nm.
-     - Run record 027, rebuilt partition: W.3 none; M3.S.2 1,484 markers (signal M3 21 nm from the 34 nm ends of the supply grid's M3 via pads); M1.S.2, S.4, S.5 and S.6 15,260 markers around the vias onto cell pins (classes that sign-off counts as broken by stock blocks); the top not yet measured
+     - Run record 027, rebuilt partition: W.3 none; M3.S.2 1,484 markers (signal M3 21 nm from the 34 nm ends of the supply grid's M3 via pads); M1.S.2, S.4, S.5 and S.6 15,260 markers around the vias onto cell pins (classes that sign-off counts as broken by stock blocks). Rebuilt top, partitions included: W.3 none, M3.S.2 13,527, M1 132,484

@@ -1045,8 +1045,10 @@ Open items
   1,484 M3.S.2 markers, signal M3 21 nm from the 34 nm ends of the supply
   grid's M3 via pads against 25 nm, and 15,260 M1 markers around the vias
   onto cell pins; sign-off's deck does not report these gaps at short
-  edges. The top's rebuild on it, with a wide-wire rule of three times the
-  minimum width, was not finished in that run.
+  edges. The top rebuilt on it, with a wide-wire rule of three times the
+  minimum width, breaks W.3 nowhere on the die and has 13,527 M3.S.2 and
+  132,484 M1 markers, the partitions' copies included; it has not yet been
+  through sign-off.
 * The SRAMs are abstracts without layout or a slow and fast view (see
   `Hand-off files`_).
 * Capture (``scan_mode`` 1, ``scan_en`` 0) has no mode file, so sign-off has

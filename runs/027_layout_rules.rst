@@ -169,9 +169,29 @@ buffers went in for other modes' hold, and two nets (``net20086`` and
 This start ran the round's route step by hand, with the make recipe's own
 command, after ``make build/flow/knn_top/stamps/patch.sha`` had stamped the
 changed script: the list sessions' inputs had not changed since the second
-start wrote their lists. Its route had not finished when this record was
-written, so the top has no GDS of this build yet, and neither ``make
-layout-rules-top`` nor sign-off's DRC has run on it. Three clock delay pins
-over the slew limit (``knn_top_clock_delay_1609/A`` and two more on
-``net14207``, not a two-pin net) were left alone by the round; their
-figures are not yet read from sign-off.
+start wrote their lists. The detailed route went 397, 3, 0 violations in
+its optimization passes and the round wrote its database at 70 minutes;
+``make top-eco TOP_CORES=14`` then wrote the final report and the GDS.
+
+On that GDS (``make layout-rules-top``, 280 s on eight threads), counted
+over the whole die, the partitions' eight copies included:
+
+.. code-block:: text
+
+   check_layout_rules: M1.S.2 69433 markers, first at (802.062, 177.340) space 18.0 nm < 25 nm, edges 180.0 and 11.0 nm
+   check_layout_rules: M1.S.4 27828 markers, first at (657.436, 206.514) space 22.0 nm < 31 nm, edges 18.0 and 22.0 nm
+   check_layout_rules: M1.S.5 13272 markers, first at (796.865, 232.256) space 25.0 nm < 31 nm, edges 9.0 and 27.0 nm
+   check_layout_rules: M1.S.6 21951 markers, first at (810.306, 199.594) corner space 19.2 nm < 20 nm
+   check_layout_rules: M3.S.2 13527 markers, first at (601.815, 69.660) space 21.0 nm < 25 nm, edges 34.0 and 63400.0 nm
+   check_layout_rules: FAIL 146011 markers in 5 rules
+
+No W.3 marker on M4 to M7 anywhere on the die, so the round's wide wires no
+longer break it. Of the M3.S.2 markers, 11,872 are the partitions' (8 x
+1,484) and 1,655 the top's own, of the same kind; of the M1 markers
+122,080 are the partitions' and 10,404 the top's. Not run on the rebuilt
+top: sign-off's DRC (default windows or ``--seed 1``), its timing and
+every other sign-off check, the views, flat timing, the scan shift
+simulation and the gate-level BIST; the session ended first. Three clock
+delay pins over the slew limit (``knn_top_clock_delay_1609/A`` and two
+more on ``net14207``, not a two-pin net) were left alone by the round;
+their figures are not yet read from sign-off.

@@ -50,9 +50,11 @@ around the vias onto cell pins, classes that sign-off counts as broken by
 stock blocks. These are open misses; the router has no rule for them yet.
 
 The top is **not signed off**. Its committed views and the figures below
-are run record 026's build, on run record 025's partition; its rebuild on
-the rebuilt partition, whose post-route round widens nets three times the
-minimum width, had not finished when this was written (runs/027). On the
+are run record 026's build, on run record 025's partition. Its rebuild on
+the rebuilt partition (runs/027), whose post-route round widens nets three
+times the minimum width, is routed with 0 violations and its GDS breaks W.3
+nowhere on the die; it has not yet been through sign-off, so the figures
+below are not its own. On the
 partition with the SRAM check derate, its ECO stage is now followed by a post-route round timed as
 sign-off times it (runs/026): sign-off's own extraction, the constraints
 read in sign-off's order, sign-off's net names and the clock gate cells
@@ -105,7 +107,7 @@ which adds no cycle to a BIST run. The outlines at freeze are:
 | `knn_top` outline | about 2.5:1 | die 845.856 x 341.280 um, core 841.536 x 336.960 um | runs/011 |
 | `knn_top` layout | routed, signed off | post-route ECO round on the partition with the SRAM check derate (runs/026): routed with 0 violations, GDS written; whole run SIGNOFF FAIL with 26 checks passed (LVS, routing, clocks, crossings, power, ir, gatesim, mutants and the rest); failed DRC (2 markers of M4.W.3, the round's wider rule), `record`, and `electrical` and `levels` on stale pending rows (their items pass); open: hold -26.96 ps at SS and -10.31 ps at TT (`scan_in[39]` into `u_part7/scan_in[3]`; FF +2.59 ps). Setup met (worst register path +8.8 ps at SS), data slew worst 316.7 ps, shift hold +6.19 ps at FF, clock slew 52.1 ps at TT, port skew 36.7 ps. Run 025: setup -33.5 ps, hold -26.7 ps, 3 slew pins. Release 1.0: setup -48.9 ps, hold met, clock slew 77.4 ps; `--release` SIGNOFF FAIL with 27 checks passed | runs/026, runs/025, runs/023, signoff/pending |
 | `knn_top` static IR drop | at most 2.2% | 1.308% VDD, 1.247% VSS with the partitions at their own runs' power (523.4 mW); with the partition's own 0.583% and 0.590% the two levels add up to 1.891% and 1.837% against 3% | runs/026 |
-| Layout rules over the whole die: W.3 on M4 to M7, spaces at short edges on M1 to M3 | no marker | `knn_part`: W.3 none; M3.S.2 1,484 (21 nm from the supply grid's via pad ends, against 25 nm); M1.S.2, S.4, S.5, S.6 15,260 around the vias onto cell pins (classes sign-off counts as stock). `knn_top`: not measured yet | runs/027, `make layout-rules` |
+| Layout rules over the whole die: W.3 on M4 to M7, spaces at short edges on M1 to M3 | no marker | `knn_part`: W.3 none; M3.S.2 1,484 (21 nm from the supply grid's via pad ends, against 25 nm); M1.S.2, S.4, S.5, S.6 15,260 around the vias onto cell pins (classes sign-off counts as stock). `knn_top` rebuilt (partitions included): W.3 none; M3.S.2 13,527; M1 132,484 | runs/027, `make layout-rules` |
 | Four-state reset simulation | no unknown control output | pass | `make reset-check` |
 | Flat timing across both levels, sign-off parasitics | 0 ps | setup at SS top -81.63 ps (7 endpoints, `pt_valid` into the ingress head gate's enable; the flat sessions count port budgets from both levels' mean), partition to top +16.62 ps, top to partition +35.66 ps, partition +26.91 ps, partition SRAM paths +12.59 ps (estimate); hold at FF top to partition +2.01 ps, top +6.19 ps, met at SS; shift hold at FF top -0.12 ps (1, `res_ready` into `u_collect/stream_open`). Run 025: top -123.29 ps, hold at FF top to partition -8.17 ps | runs/026 |
 | Partition's worst hold at FF in flat timing | 0 ps | +13.26 ps (registers), +13.23 ps (SRAM paths, estimate) | runs/026 |
