@@ -315,3 +315,12 @@ only; it is repaired after the tree.
      - 0
      - 0 router markers, 0 in sign-off's windows; 16,744 over the whole GDS (``make layout-rules``)
      - 22,711 core
+   * - `027 <027_layout_rules.rst>`_ b
+     - knn_top
+     - rebuilt from synthesis on that partition; post-route round with the three-times wide-wire rule, its wires dropped before the edits, routed and streamed; no sign-off run
+     - 0 in the round's own session (SS)
+     - 
+     - +12.9 at SS, +10.1 at FF in the round's own session
+     - 0
+     - 0 router markers; no W.3, 146,011 short-edge markers over the whole GDS
+     - core 841.536 x 336.960 um
