@@ -173,6 +173,9 @@ start wrote their lists. The detailed route went 397, 3, 0 violations in
 its optimization passes and the round wrote its database at 70 minutes;
 ``make top-eco TOP_CORES=14`` then wrote the final report and the GDS.
 
+.. image:: images/knn_top_routed_027.png
+   :width: 100%
+
 On that GDS (``make layout-rules-top``, 280 s on eight threads), counted
 over the whole die, the partitions' eight copies included:
 
