@@ -66,6 +66,10 @@ PART_CTS_VARS = PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING KNN_FLOW_SDC KNN
 PART_ROUTE_VARS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER PRE_GLOBAL_ROUTE_TCL \
   POST_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR DETAILED_ROUTE_ARGS \
   SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN CORNERS SLOW_LIB_FILES FAST_LIB_FILES FILL_CELLS
+# The detailed route's own settings, which send the flow back no further
+# than the detailed route
+PART_DETAIL_ROUTE_VARS = $(PART_ROUTE_VARS) PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL \
+  KNN_PAD_KEEPOUT KNN_PAD_KEEPOUT_LAYERS
 
 .PHONY: part-synth part-floorplan part-global-place part-place part-abstract
 
@@ -126,8 +130,8 @@ $(PART_RESULTS)/5_1_grt.odb: $(PART_STAMPS)/global_route.sha
 	$(PART_FLOW) DONT_USE_CELLS='$(DONT_USE_PNR)' do-5_1_grt
 
 $(PART_STAMPS)/route.sha: $(PART_RESULTS)/5_1_grt.odb FORCE
-	$(call stamp_inputs,$(PART_FLOW) DONT_USE_CELLS='$(DONT_USE_PNR)',$(PART_ROUTE_VARS) DONT_USE_CELLS,\
-	  $(PART_RESULTS)/5_1_grt.odb)
+	$(call stamp_inputs,$(PART_FLOW) DONT_USE_CELLS='$(DONT_USE_PNR)',$(PART_DETAIL_ROUTE_VARS) DONT_USE_CELLS,\
+	  $(PART_RESULTS)/5_1_grt.odb $(SCRIPTS)/pad_keepout.tcl)
 
 $(PART_RESULTS)/5_route.odb: $(PART_STAMPS)/route.sha
 	$(PART_FLOW) DONT_USE_CELLS='$(DONT_USE_PNR)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -155,8 +159,9 @@ PART_ECO_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 part-eco: $(PART_ECO)/results/6_final.gds
 
 $(PART_STAMPS)/eco.sha: $(PART_RESULTS)/6_final.odb FORCE
-	$(call stamp_inputs,$(PART_FLOW) DONT_USE_CELLS='$(DONT_USE_PNR)',$(PART_CTS_VARS) KNN_ECO_ROUTE KNN_ECO_SPLIT_LOADS DONT_USE_CELLS,\
-	  $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.spef $(SCRIPTS)/part_eco.tcl)
+	$(call stamp_inputs,$(PART_FLOW) DONT_USE_CELLS='$(DONT_USE_PNR)',$(PART_CTS_VARS) KNN_ECO_ROUTE KNN_ECO_SPLIT_LOADS \
+	  KNN_PAD_KEEPOUT KNN_PAD_KEEPOUT_LAYERS DONT_USE_CELLS,\
+	  $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.spef $(SCRIPTS)/part_eco.tcl $(SCRIPTS)/pad_keepout.tcl)
 
 $(PART_ECO)/results/6_1_fill.odb: $(PART_STAMPS)/eco.sha
 	@mkdir -p $(PART_ECO)/results $(PART_ECO)/logs $(PART_ECO)/reports
@@ -176,10 +181,74 @@ $(PART_ECO)/results/6_final.odb: $(PART_ECO)/results/6_1_fill.odb
 $(PART_ECO)/results/6_final.gds: $(PART_ECO)/results/6_final.odb
 	$(PART_ECO_FLOW) DONT_USE_CELLS='$(DONT_USE_PNR)' do-gds
 
+# Post-route ECO round (patch_round.tcl) on the ECO stage's database, timed
+# with sign-off's own extraction of it, as at the top: a parasitics-only
+# sign-off run on that database, list sessions in shift and mbist mode, then
+# a functional session that repairs setup and hold, routes every net again
+# and fills; then the final report and GDS in a results folder of their own.
+# The flow's last hold repair before it reads global route estimates.
+PART_PATCH = $(PART_WORK)/patch
+PART_PATCH_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_WORK) \
+  RESULTS_DIR=$(PART_PATCH)/results LOG_DIR=$(PART_PATCH)/logs REPORTS_DIR=$(PART_PATCH)/reports \
+  OBJECTS_DIR=$(PART_WORK)/objects NUM_CORES=$(PART_CORES) DONT_USE_CELLS='$(DONT_USE_PNR)'
+PART_PATCH_SPEF = $(PART_PATCH)/signoff/parasitics/SS.spef
+PATCH_VARS = KNN_PATCH_HOLD_MARGIN KNN_PATCH_SETUP_MARGIN KNN_PATCH_LIST_MARGIN \
+  KNN_PATCH_REPEATER KNN_PATCH_HOLD_CELL KNN_PATCH_HOLD_DELAYS SLOW_LIB_FILES FAST_LIB_FILES \
+  KNN_TYPICAL_LIB_FILES ENABLE_RESISTANCE_AWARE FILL_CELLS KNN_PAD_KEEPOUT KNN_PAD_KEEPOUT_LAYERS \
+  DONT_USE_CELLS
+PATCH_SCRIPTS = $(SCRIPTS)/patch_round.tcl $(SCRIPTS)/eco_unhold.tcl $(SCRIPTS)/eco_guides.tcl \
+  $(SCRIPTS)/check_wires.tcl $(SCRIPTS)/pad_keepout.tcl
+PATCH_MODES = shift mbist
+
+.PHONY: part-patch
+part-patch: $(PART_PATCH)/results/6_final.gds
+
+$(PART_STAMPS)/patch_spef.sha: $(PART_ECO)/results/6_final.odb FORCE
+	$(call stamp_inputs,$(PART_PATCH_FLOW),DONT_USE_CELLS,\
+	  $(PART_ECO)/results/6_final.odb signoff/knn_part.toml)
+
+$(PART_PATCH_SPEF): $(PART_STAMPS)/patch_spef.sha
+	@mkdir -p $(PART_PATCH)
+	cd $(ROOT) && $(SIGNOFF) run signoff/knn_part.toml --only parasitics \
+	  -D part_odb=$(call from_root,$(PART_ECO)/results/6_final.odb) -j $(PART_CORES) \
+	  --out $(PART_PATCH)/signoff > $(PART_PATCH)/signoff.log 2>&1 || { tail -20 $(PART_PATCH)/signoff.log; exit 1; }
+	tail -2 $(PART_PATCH)/signoff.log
+
+$(PART_STAMPS)/patch.sha: $(PART_PATCH_SPEF) FORCE
+	$(call stamp_inputs,$(PART_PATCH_FLOW),$(PATCH_VARS),\
+	  $(PART_ECO)/results/6_final.odb $(PART_PATCH_SPEF) $(PATCH_SCRIPTS) \
+	  $(foreach mode,func $(PATCH_MODES),$(ROOT)/constraints/knn_part.$(mode).sdc))
+
+PART_PATCH_RUN = $(PART_PATCH_FLOW) KNN_PATCH_DB=$(PART_ECO)/results/6_final.odb KNN_PATCH_SPEF=$(PART_PATCH_SPEF) \
+  KNN_PATCH_RESULTS=$(PART_PATCH)/results RUN_SCRIPT=$(SCRIPTS)/patch_round.tcl
+
+$(PART_PATCH)/results/6_1_fill.odb: $(PART_STAMPS)/patch.sha
+	@mkdir -p $(PART_PATCH)/results $(PART_PATCH)/logs $(PART_PATCH)/reports
+	cp $(PART_ECO)/results/5_route.sdc $(PART_PATCH)/results/
+	cp $(PART_ECO)/results/6_final.sdc $(PART_PATCH)/results/6_1_fill.sdc
+	for mode in $(PATCH_MODES); do \
+	  $(PART_PATCH_RUN) KNN_PATCH_STEP=list KNN_PATCH_SDC=$(ROOT)/constraints/knn_part.$$mode.sdc \
+	    KNN_PATCH_LIST=$(PART_PATCH)/results/$${mode}_hold.txt RUN_LOG_NAME_STEM=7_patch_$$mode run \
+	    > $(PART_PATCH)/logs/7_patch_$$mode.log 2>&1 || { tail -20 $(PART_PATCH)/logs/7_patch_$$mode.log; exit 1; }; \
+	  grep "^PATCH.*written" $(PART_PATCH)/logs/7_patch_$$mode.log; \
+	done
+	$(PART_PATCH_RUN) KNN_PATCH_STEP=route KNN_PATCH_SDC=$(ROOT)/constraints/knn_part.func.sdc \
+	  KNN_PATCH_LISTS="$(foreach mode,$(PATCH_MODES),$(PART_PATCH)/results/$(mode)_hold.txt)" \
+	  RUN_LOG_NAME_STEM=7_patch_route run > $(PART_PATCH)/logs/7_patch_route.log 2>&1 \
+	  || { tail -20 $(PART_PATCH)/logs/7_patch_route.log; exit 1; }
+	grep "^PATCH\|^pad_keepout" $(PART_PATCH)/logs/7_patch_route.log | grep -v "clock gate arcs"
+
+$(PART_PATCH)/results/6_final.odb: $(PART_PATCH)/results/6_1_fill.odb
+	$(PART_PATCH_FLOW) do-6_final.sdc do-6_report
+
+$(PART_PATCH)/results/6_final.gds: $(PART_PATCH)/results/6_final.odb
+	$(PART_PATCH_FLOW) do-gds
+
 # Write the partition's views, one session a corner: the LEF from the routed
 # database, each Liberty view with its own corner's cells alone
-# The views sit beside the final database, which is the ECO's.
-PART_VIEWS = $(PART_ECO)/results
+# The views sit beside the final database, which is the round's.
+PART_VIEWS = $(PART_PATCH)/results
 PART_ABSTRACT = $(PART_VIEWS)/knn_part.lef $(PART_VIEWS)/knn_part_slow.lib \
   $(PART_VIEWS)/knn_part_typical.lib $(PART_VIEWS)/knn_part_fast.lib
 
@@ -327,3 +396,4 @@ include $(ROOT)/mk/signoff.mk
 include $(ROOT)/mk/bist.mk
 include $(ROOT)/mk/layout_tests.mk
 include $(ROOT)/mk/views.mk
+include $(ROOT)/mk/hold_check.mk

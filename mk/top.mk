@@ -69,6 +69,8 @@ TOP_CTS_VARS = PRE_CTS_TCL KNN_GATE_REACH POST_CTS_TCL SKIP_CTS_REPAIR_TIMING KN
 TOP_ROUTE_VARS = PRE_GLOBAL_ROUTE_TCL KNN_GRT_SLEW_MARGIN POST_GLOBAL_ROUTE_TCL ENABLE_RESISTANCE_AWARE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   MIN_CLK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT SKIP_INCREMENTAL_REPAIR SKIP_BUFFER_REMOVAL SKIP_GATE_CLONING SLEW_MARGIN DETAILED_ROUTE_ARGS \
   SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN CORNERS SLOW_LIB_FILES FAST_LIB_FILES
+TOP_DETAIL_ROUTE_VARS = $(TOP_ROUTE_VARS) PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL \
+  KNN_PAD_KEEPOUT KNN_PAD_KEEPOUT_LAYERS
 TOP_FINAL_VARS = PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL PWR_NETS_VOLTAGES GND_NETS_VOLTAGES \
   KNN_SUPPLY KNN_PART_POWER KNN_BUMP_PITCH KNN_BUMP_SIZE \
   CORNERS SLOW_LIB_FILES FAST_LIB_FILES
@@ -104,8 +106,8 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/global_route.sha
 	$(TOP_PNR) do-5_1_grt
 
 $(TOP_STAMPS)/route.sha: $(TOP_RESULTS)/5_1_grt.odb FORCE
-	$(call stamp_inputs,$(TOP_PNR),$(TOP_ROUTE_VARS) DONT_USE_CELLS,\
-	  $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc)
+	$(call stamp_inputs,$(TOP_PNR),$(TOP_DETAIL_ROUTE_VARS) DONT_USE_CELLS,\
+	  $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(SCRIPTS)/pad_keepout.tcl)
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sha
 	$(TOP_PNR) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -147,7 +149,7 @@ check-wires-fails:
 	  test $${PIPESTATUS[0]} -eq 0; then echo "check-wires-fails: FAIL, the bad case passed"; exit 1; \
 	  else echo "check-wires-fails: PASS, the bad case failed"; fi
 
-# Post-route ECO round (top_patch.tcl) on the ECO stage's database, timed
+# Post-route ECO round (patch_round.tcl) on the ECO stage's database, timed
 # with sign-off's own extraction of it: a parasitics-only sign-off run on
 # that database, list sessions in shift and mbist mode, then a functional
 # session that repairs, routes what changed and fills; then the final report
@@ -159,10 +161,6 @@ TOP_PATCH_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   OBJECTS_DIR=$(TOP_WORK)/objects NUM_CORES=$(TOP_CORES) KNN_PART_VIEWS=$(TOP_PART_VIEWS) \
   DONT_USE_CELLS='$(DONT_USE_PNR)'
 TOP_PATCH_SPEF = $(TOP_PATCH)/signoff/parasitics/SS.spef
-TOP_PATCH_VARS = KNN_PATCH_HOLD_MARGIN KNN_PATCH_SETUP_MARGIN KNN_PATCH_LIST_MARGIN \
-  KNN_PATCH_REPEATER KNN_PATCH_HOLD_CELL KNN_PATCH_HOLD_DELAYS SLOW_LIB_FILES FAST_LIB_FILES \
-  KNN_TYPICAL_LIB_FILES ENABLE_RESISTANCE_AWARE FILL_CELLS DONT_USE_CELLS
-TOP_PATCH_MODES = shift mbist
 
 $(TOP_STAMPS)/patch_spef.sha: $(TOP_ECO)/results/6_1_fill.odb FORCE
 	$(call stamp_inputs,$(TOP_PNR),KNN_PART_VIEWS,\
@@ -176,29 +174,28 @@ $(TOP_PATCH_SPEF): $(TOP_STAMPS)/patch_spef.sha
 	tail -2 $(TOP_PATCH)/signoff.log
 
 $(TOP_STAMPS)/patch.sha: $(TOP_PATCH_SPEF) FORCE
-	$(call stamp_inputs,$(TOP_PNR),$(TOP_PATCH_VARS),\
-	  $(TOP_ECO)/results/6_1_fill.odb $(TOP_PATCH_SPEF) $(SCRIPTS)/top_patch.tcl \
-	  $(SCRIPTS)/eco_unhold.tcl $(SCRIPTS)/eco_guides.tcl $(SCRIPTS)/check_wires.tcl \
-	  $(foreach mode,func $(TOP_PATCH_MODES),$(ROOT)/constraints/knn_top.$(mode).sdc))
+	$(call stamp_inputs,$(TOP_PNR),$(PATCH_VARS),\
+	  $(TOP_ECO)/results/6_1_fill.odb $(TOP_PATCH_SPEF) $(PATCH_SCRIPTS) \
+	  $(foreach mode,func $(PATCH_MODES),$(ROOT)/constraints/knn_top.$(mode).sdc))
 
 TOP_PATCH_RUN = $(TOP_PNR) KNN_PATCH_DB=$(TOP_ECO)/results/6_1_fill.odb KNN_PATCH_SPEF=$(TOP_PATCH_SPEF) \
   KNN_PATCH_RESULTS=$(TOP_PATCH)/results REPORTS_DIR=$(TOP_PATCH)/reports LOG_DIR=$(TOP_PATCH)/logs \
-  RUN_SCRIPT=$(SCRIPTS)/top_patch.tcl
+  RUN_SCRIPT=$(SCRIPTS)/patch_round.tcl
 
 $(TOP_PATCH)/results/6_1_fill.odb: $(TOP_STAMPS)/patch.sha
 	@mkdir -p $(TOP_PATCH)/results $(TOP_PATCH)/logs $(TOP_PATCH)/reports
 	cp $(TOP_ECO)/results/5_route.sdc $(TOP_ECO)/results/6_1_fill.sdc $(TOP_PATCH)/results/
-	for mode in $(TOP_PATCH_MODES); do \
+	for mode in $(PATCH_MODES); do \
 	  $(TOP_PATCH_RUN) KNN_PATCH_STEP=list KNN_PATCH_SDC=$(ROOT)/constraints/knn_top.$$mode.sdc \
 	    KNN_PATCH_LIST=$(TOP_PATCH)/results/$${mode}_hold.txt RUN_LOG_NAME_STEM=7_patch_$$mode run \
 	    > $(TOP_PATCH)/logs/7_patch_$$mode.log 2>&1 || { tail -20 $(TOP_PATCH)/logs/7_patch_$$mode.log; exit 1; }; \
 	  grep "^PATCH.*written" $(TOP_PATCH)/logs/7_patch_$$mode.log; \
 	done
 	$(TOP_PATCH_RUN) KNN_PATCH_STEP=route KNN_PATCH_SDC=$(ROOT)/constraints/knn_top.func.sdc \
-	  KNN_PATCH_LISTS="$(foreach mode,$(TOP_PATCH_MODES),$(TOP_PATCH)/results/$(mode)_hold.txt)" \
+	  KNN_PATCH_LISTS="$(foreach mode,$(PATCH_MODES),$(TOP_PATCH)/results/$(mode)_hold.txt)" \
 	  RUN_LOG_NAME_STEM=7_patch_route run > $(TOP_PATCH)/logs/7_patch_route.log 2>&1 \
 	  || { tail -20 $(TOP_PATCH)/logs/7_patch_route.log; exit 1; }
-	grep "^PATCH" $(TOP_PATCH)/logs/7_patch_route.log | grep -v "clock gate arcs"
+	grep "^PATCH\|^pad_keepout" $(TOP_PATCH)/logs/7_patch_route.log | grep -v "clock gate arcs"
 
 $(TOP_PATCH)/results/6_final.odb: $(TOP_PATCH)/results/6_1_fill.odb
 	$(TOP_PATCH_FLOW) do-6_final.sdc do-6_report
@@ -213,10 +210,11 @@ top-eco: $(TOP_PATCH)/results/6_final.gds
 TOP_VIEWS = $(TOP_PATCH)/results
 
 $(TOP_STAMPS)/eco.sha: $(TOP_RESULTS)/6_final.odb FORCE
-	$(call stamp_inputs,$(TOP_PNR),KNN_FLOW_SDC KNN_ECO_SHIFT_SDC KNN_ECO_HOLD_MARGIN KNN_ECO_SLEW_MARGIN KNN_ECO_SETUP_MARGIN KNN_ECO_LEAF_SINKS KNN_ECO_ENABLE_SLACK KNN_ECO_CHAIN_SPAN KNN_ECO_PORT_EARLY KNN_CLOCK_CHAIN_CELL GLOBAL_ROUTE_ARGS ENABLE_RESISTANCE_AWARE CORNERS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS,\
+	$(call stamp_inputs,$(TOP_PNR),KNN_FLOW_SDC KNN_ECO_SHIFT_SDC KNN_ECO_HOLD_MARGIN KNN_ECO_SLEW_MARGIN KNN_ECO_SETUP_MARGIN KNN_ECO_LEAF_SINKS KNN_ECO_ENABLE_SLACK KNN_ECO_CHAIN_SPAN KNN_ECO_PORT_EARLY KNN_CLOCK_CHAIN_CELL GLOBAL_ROUTE_ARGS ENABLE_RESISTANCE_AWARE CORNERS SLOW_LIB_FILES FAST_LIB_FILES \
+	  KNN_PAD_KEEPOUT KNN_PAD_KEEPOUT_LAYERS DONT_USE_CELLS,\
 	  $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/6_final.spef $(SCRIPTS)/top_eco.tcl \
 	  $(SCRIPTS)/check_wires.tcl $(SCRIPTS)/clock_arrival.tcl $(SCRIPTS)/top_port_balance.tcl \
-	  $(SCRIPTS)/eco_guides.tcl $(SCRIPTS)/eco_unhold.tcl)
+	  $(SCRIPTS)/eco_guides.tcl $(SCRIPTS)/eco_unhold.tcl $(SCRIPTS)/pad_keepout.tcl)
 
 $(TOP_ECO)/results/6_1_fill.odb: $(TOP_STAMPS)/eco.sha
 	@mkdir -p $(TOP_ECO)/results $(TOP_ECO)/logs $(TOP_ECO)/reports

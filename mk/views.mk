@@ -64,14 +64,14 @@ endef
 views: views-part views-top
 	@echo "views: $$(ls $(VIEWS_DIR) | wc -l) files in $(VIEWS_DIR)"
 
-views-part: $(PART_ABSTRACT) $(PART_VIEWS)/6_final.gds
+views-part: $(PART_ABSTRACT) $(PART_VIEWS)/6_final.gds hold-check-part
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 	@echo "views: knn_part abstracts, mode SDC and scan map into $(VIEWS_DIR)"
 	@cp $(PART_ABSTRACT) $(call views_sdc,knn_part) $(VIEWS_DIR)/
 	@cp $(PART_RESULTS)/scan_chains.txt $(VIEWS_DIR)/knn_part_scan_chains.txt
 	$(call pin_list,knn_part,$(VIEWS_PART_RESULTS))
 
-views-top: $(TOP_ABSTRACT) $(TOP_VIEWS)/6_final.gds $(PART_VIEWS)/6_final.gds
+views-top: $(TOP_ABSTRACT) $(TOP_VIEWS)/6_final.gds $(PART_VIEWS)/6_final.gds hold-check-top
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 	@echo "views: knn_top abstracts, mode SDC and scan map into $(VIEWS_DIR)"
 	@cp $(TOP_ABSTRACT) $(call views_sdc,knn_top) $(VIEWS_DIR)/

@@ -2,10 +2,16 @@
 include = "signoff/knn_part.limits.toml"
 design = "designs/knn_part.json"
 
+# the routed partition after the post-route ECO round; that round's own
+# extraction runs on the ECO stage's database with -D part_odb=...
+[vars]
+part_odb = "build/flow/knn_part/patch/results/6_final.odb"
+part_gds = "build/flow/knn_part/patch/results/6_final.gds"
+
 [files]
 synth = "build/flow/knn_part/results/1_2_yosys.v"
-odb = "build/flow/knn_part/eco/results/6_final.odb"
-gds = "build/flow/knn_part/eco/results/6_final.gds"
+odb = "$part_odb"
+gds = "$part_gds"
 
 # the committed hand-off views against those that make views-rebuilt writes
 [[rebuilt]]

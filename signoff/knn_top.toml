@@ -45,9 +45,9 @@ model = ["tb/knn_tb_pkg.sv", "tb/fakeram_256x64.v"]
 # the hardened partition, from its own flow
 [[macro]]
 name = "knn_part"
-lef = "build/flow/knn_part/eco/results/knn_part.lef"
-gds = "build/flow/knn_part/eco/results/6_final.gds"
-lib = { slow = "build/flow/knn_part/eco/results/knn_part_slow.lib", typical = "build/flow/knn_part/eco/results/knn_part_typical.lib", fast = "build/flow/knn_part/eco/results/knn_part_fast.lib" }
+lef = "build/flow/knn_part/patch/results/knn_part.lef"
+gds = "build/flow/knn_part/patch/results/6_final.gds"
+lib = { slow = "build/flow/knn_part/patch/results/knn_part_slow.lib", typical = "build/flow/knn_part/patch/results/knn_part_typical.lib", fast = "build/flow/knn_part/patch/results/knn_part_fast.lib" }
 
 [[allow]]
 what = "latch"

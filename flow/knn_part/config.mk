@@ -101,3 +101,27 @@ export KNN_ECO_ROUTE = all
 # A data net over a slew limit with more loads than this is split into
 # groups of at most this many loads, each on a copy of its driver
 export KNN_ECO_SPLIT_LOADS = 32
+
+# End keep-outs at the supply grid's M3 pads in every detailed route
+# (pad_keepout.tcl): the router keeps its 18 nm from an obstruction that
+# reaches 9 nm past a pad's 34 nm ends, 27 nm from the pad, where the kit
+# wants 25 nm from an edge of at most 36 nm to a longer one (M3.S.2)
+export PRE_DETAIL_ROUTE_TCL = $(KNN_SCRIPTS)/route_pre.tcl
+export POST_DETAIL_ROUTE_TCL = $(KNN_SCRIPTS)/route_post.tcl
+export KNN_PAD_KEEPOUT = 9
+export KNN_PAD_KEEPOUT_LAYERS = M3
+
+# Post-route ECO round (patch_round.tcl), timed with sign-off's extraction
+# of the ECO stage's database at all three corners. The flow's last hold
+# repair, at global route to a margin of 20 ps, reads the router's estimate
+# of the wires; on the partition rebuilt in run record 027 the extraction
+# of the routed database read -1.55 ps of hold at FF on mbist_fail[5].
+export KNN_TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export KNN_PATCH_HOLD_MARGIN = 10
+export KNN_PATCH_SETUP_MARGIN = 10
+export KNN_PATCH_REPEATER = BUFx12f_ASAP7_75t_R
+export KNN_PATCH_HOLD_CELL = BUFx2_ASAP7_75t_R
+export KNN_PATCH_HOLD_DELAYS = SS 25 TT 18 FF 11
+export KNN_PATCH_LIST_MARGIN = 5
+# The hold check on the final database fails under this many ps
+export KNN_PATCH_CHECK_HOLD = 0

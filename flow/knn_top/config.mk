@@ -237,7 +237,7 @@ export KNN_ECO_ENABLE_SLACK = 0
 export KNN_ECO_CHAIN_SPAN = 80
 export KNN_ECO_SHIFT_SDC = $(PROJECT_ROOT)/constraints/knn_top.shift.sdc
 
-# Post-route ECO round (top_patch.tcl), timed with sign-off's extraction of
+# Post-route ECO round (patch_round.tcl), timed with sign-off's extraction of
 # the ECO stage's database at all three corners
 export KNN_TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(KNN_PART_VIEWS)/knn_part_typical.lib
 export KNN_PATCH_HOLD_MARGIN = 10
@@ -252,5 +252,14 @@ export KNN_PATCH_REPEATER = BUFx12f_ASAP7_75t_R
 export KNN_PATCH_HOLD_CELL = BUFx2_ASAP7_75t_R
 export KNN_PATCH_HOLD_DELAYS = SS 25 TT 18 FF 11
 # Another mode's hold endpoints under this many ps get delay buffers when
-# functional timing does not see them (top_patch.tcl)
+# functional timing does not see them (patch_round.tcl)
 export KNN_PATCH_LIST_MARGIN = 5
+# The hold check on the final database fails under this many ps
+export KNN_PATCH_CHECK_HOLD = 0
+
+# End keep-outs at the supply grid's M3 pads in every detailed route
+# (pad_keepout.tcl), as in the partition
+export PRE_DETAIL_ROUTE_TCL = $(KNN_SCRIPTS)/route_pre.tcl
+export POST_DETAIL_ROUTE_TCL = $(KNN_SCRIPTS)/route_post.tcl
+export KNN_PAD_KEEPOUT = 9
+export KNN_PAD_KEEPOUT_LAYERS = M3

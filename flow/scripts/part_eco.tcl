@@ -305,6 +305,8 @@ set first_attempt [expr {$::env(KNN_ECO_ROUTE) == "all"}]
 if { $first_attempt } {
   knn_drop_wires $block
 }
+source [file join [file dirname [info script]] pad_keepout.tcl]
+knn_pad_keepout_add $block
 for { set attempt $first_attempt } { 1 } { incr attempt } {
   set offset [file size $stage_log]
   set failed [catch { detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1 } message]
@@ -322,6 +324,7 @@ for { set attempt $first_attempt } { 1 } { incr attempt } {
   }
   knn_drop_wires $block
 }
+knn_pad_keepout_remove $block
 filler_placement $::env(FILL_CELLS)
 global_connect
 

@@ -93,7 +93,10 @@ if { $step == "route" } {
   }
   global_route -congestion_report_file $reports/7_eco_congestion.rpt {*}$args
   knn_eco_restore_guides $block $kept
+  source [file join [file dirname [info script]] pad_keepout.tcl]
+  knn_pad_keepout_add $block
   detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
+  knn_pad_keepout_remove $block
   set ::knn_check_wires_sourced 1
   source [file join [file dirname [info script]] check_wires.tcl]
   if { ![knn_check_wires $block] } {

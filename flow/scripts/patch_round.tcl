@@ -1,31 +1,37 @@
-# Post-route ECO round on the routed top
+# Post-route ECO round on a routed level (knn_part or knn_top)
 #
-# The ECO stage's own sessions time the top with the flow's extraction and
-# read the constraints before the parasitics, so the budgets that
-# at_mean_arrival counts from the mean clock arrival are set on placement
-# estimates. On run 025's routed top they read -9.5 ps of hold at SS on
-# scan_in[39] into u_part7/scan_in[3] where sign-off read -26.7 ps. This
-# round reads sign-off's extraction of the routed database (KNN_PATCH_SPEF)
-# in the order that sign-off's timing reads it: the parasitics, then the
-# mode's constraints with the tree marked as built, propagated clocks and
-# on-chip variation, then the parasitics again. Sign-off's layout export
-# writes an escaped '/' in a name as a plain one, and its SPEF names the
-# nets so; the session renames them the same way and back before it writes
-# the database. With three corners in one session it read the hold at SS
-# 3.9 ps and at TT 2.0 ps worse than sign-off's one-corner sessions on the
-# same database, and setup at SS the same within 0.6 ps.
+# The flow's last hold repair before the round reads placement or global
+# route estimates of the wires, and the ECO stage's own sessions time the
+# level with the flow's extraction and read the constraints before the
+# parasitics, so the budgets that at_mean_arrival counts from the mean
+# clock arrival are set on placement estimates. This round reads sign-off's
+# extraction of the routed database (KNN_PATCH_SPEF) in the order that
+# sign-off's timing reads it: the parasitics, then the mode's constraints
+# with the tree marked as built, propagated clocks and on-chip variation,
+# then the parasitics again. Sign-off's layout export writes an escaped '/'
+# in a name as a plain one, and its SPEF names the nets so; the session
+# renames them the same way and back before it writes the database. With
+# three corners in one session it read the top's hold at SS 3.9 ps and at
+# TT 2.0 ps worse than sign-off's one-corner sessions on the same database,
+# and setup at SS the same within 0.6 ps (run record 026).
+#
+# KNN_PATCH_CORNERS: the corners of the session, of SS, TT and FF (all
+# three unless set).
 #
 # KNN_PATCH_STEP = list: a session in one mode (shift, mbist) that writes
 # every hold endpoint under KNN_PATCH_LIST_MARGIN ps at any corner to
 # KNN_PATCH_LIST, one line a corner: pin, corner, slack in ps.
 #
+# KNN_PATCH_STEP = check: a session in one mode that reports the worst
+# setup and hold slack at each of its corners, and fails where the hold
+# slack is under KNN_PATCH_CHECK_HOLD ps.
+#
 # KNN_PATCH_STEP = route: a session in functional mode that repairs the
 # database and routes it again:
-#  - hold buffers taken out of the worst setup paths (eco_unhold.tcl), as
-#    the ECO stage's first session does;
+#  - hold buffers taken out of the worst setup paths (eco_unhold.tcl);
 #  - a repeater at the middle of each two-pin net whose load is over the
 #    slew limit at any corner, or a wide-wire rule on the net where its
-#    middle lies over a partition;
+#    middle lies over a macro;
 #  - setup by sizing alone, then hold by repair_timing, both with the
 #    functional constraints and their margins;
 #  - delay buffers in front of each endpoint that a list step found under
@@ -33,7 +39,8 @@
 #    did not add at the pin;
 #  - legalization of new and resized cells alone, every signal wire dropped,
 #    a fresh global route with every unchanged net's guides put back,
-#    detailed route, fill.
+#    detailed route with the supply pads' end keep-outs (pad_keepout.tcl),
+#    fill.
 # New nets have placement estimates in the session; sign-off's extraction
 # of the result judges them.
 
@@ -73,9 +80,16 @@ proc knn_patch_liberty { file dir } {
   return $copy
 }
 set libdir $results/liberty_[file rootname [file tail $::env(KNN_PATCH_SDC)]]
-define_corners SS TT FF
+set ::knn_patch_corners {SS TT FF}
+if { [info exists ::env(KNN_PATCH_CORNERS)] } {
+  set ::knn_patch_corners $::env(KNN_PATCH_CORNERS)
+}
+define_corners {*}$::knn_patch_corners
 foreach {corner libs} [list SS $::env(SLOW_LIB_FILES) TT $::env(KNN_TYPICAL_LIB_FILES) \
                          FF $::env(FAST_LIB_FILES)] {
+  if { $corner ni $::knn_patch_corners } {
+    continue
+  }
   foreach library $libs {
     read_liberty -corner $corner [knn_patch_liberty $library $libdir/$corner]
   }
@@ -115,7 +129,7 @@ proc knn_patch_read_spef {} {
     error "PATCH: $spef has no DIVIDER line"
   }
   sta::set_path_divider $divider
-  foreach corner {SS TT FF} {
+  foreach corner $::knn_patch_corners {
     read_spef -corner $corner $spef
   }
   sta::set_path_divider /
@@ -136,7 +150,7 @@ knn_patch_read_spef
 
 proc knn_patch_report { label } {
   set fields {}
-  foreach corner {SS TT FF} {
+  foreach corner $::knn_patch_corners {
     foreach side {max min} {
       set path [lindex [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 -sort_by_slack] 0]
       if { $path == "" } {
@@ -153,7 +167,7 @@ knn_patch_report "start"
 # Hold endpoints under the margin at any corner, in this session's mode
 proc knn_patch_hold_ends { margin } {
   set ends {}
-  foreach corner {SS TT FF} {
+  foreach corner $::knn_patch_corners {
     foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
                     -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
       set end [get_property $path endpoint]
@@ -173,8 +187,33 @@ if { $step == "list" } {
   close $out
   puts "PATCH: [llength $ends] hold endpoints and corners under $list_margin ps written to $::env(KNN_PATCH_LIST)"
   exit
+} elseif { $step == "check" } {
+  set floor $::env(KNN_PATCH_CHECK_HOLD)
+  set mode [file rootname [file tail $::env(KNN_PATCH_SDC)]]
+  set failed 0
+  foreach corner $::knn_patch_corners {
+    set slacks {}
+    foreach side {max min} {
+      set path [lindex [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 -sort_by_slack] 0]
+      if { $path == "" } {
+        puts "PATCH check: FAIL $mode $corner, no $side path"
+        exit 1
+      }
+      lappend slacks [get_property $path slack] [get_full_name [get_property $path endpoint]]
+    }
+    lassign $slacks setup setup_end hold hold_end
+    set below [llength [find_timing_paths -path_delay min -corner $corner -slack_max [expr {$floor - 1e-6}] \
+                          -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]]
+    set verdict [expr {$hold < $floor ? "FAIL" : "pass"}]
+    if { $hold < $floor } {
+      set failed 1
+    }
+    puts [format "PATCH check: %s %s %s setup %.2f ps (%s) hold %.2f ps (%s), %d hold endpoints under %s ps" \
+      $verdict $mode $corner $setup $setup_end $hold $hold_end $below $floor]
+  }
+  exit $failed
 } elseif { $step != "route" } {
-  utl::error FLW 172 "KNN_PATCH_STEP is $step, not list or route."
+  utl::error FLW 172 "KNN_PATCH_STEP is $step, not list, check or route."
 }
 
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -221,7 +260,7 @@ knn_patch_report "after the wires were dropped"
 knn_eco_unhold $setup_margin [expr {$hold_margin + 5}]
 
 # Slew: a repeater at the middle of each two-pin net whose load is over
-# the limit at any corner, or, where the middle lies over a partition, a
+# the limit at any corner, or, where the middle lies over a macro (a partition or an SRAM), a
 # wide-wire rule on the net. Run 025's routed top had
 # three loads over 320 ps at SS, each a BUFx16f at the end of a 195 um wire
 # from another BUFx16f across a partition (net21294: 7.1 kohm, 5.65 kohm of
@@ -481,7 +520,10 @@ if { [info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AW
 }
 global_route -congestion_report_file $::env(REPORTS_DIR)/7_patch_congestion.rpt {*}$args
 knn_eco_restore_guides $block $kept
+source [file join $scripts pad_keepout.tcl]
+knn_pad_keepout_add $block
 detailed_route -output_drc $::env(REPORTS_DIR)/7_patch_drc.rpt -verbose 1
+knn_pad_keepout_remove $block
 if { ![knn_check_wires $block] } {
   error "PATCH: nets without wires after routing"
 }
