@@ -421,7 +421,22 @@ Partition routing and views
 
 Global and detailed routing use M2 to M6 for signals and M4 to M6 for the
 clock. ORFS repairs the design and timing again on the global routes, and
-fills the rows after detailed routing. The final stage writes
+fills the rows after detailed routing.
+
+Where an M5 strap meets an M2 rail, the grid's via stack leaves a pad on M3
+of 90 x 34 nm (the M3 enclosures of its two vias). The kit's design rule
+manual wants 25 nm between an edge of at most 36 nm, such as the pad's ends,
+and a longer edge (M3.S.2), and 27 nm between two edges of 24 to 36 nm; the
+technology LEF gives the router an end-of-line spacing only for edges under
+25 nm, so signal M3 on the next track ran 21 nm from the pads' ends (run
+record 027). Every detailed route of both levels (the flow's, the ECO
+stages' and the post-route round's) therefore runs with a routing
+obstruction over each such pad reaching ``KNN_PAD_KEEPOUT`` (9 nm) past its
+short edges, from which the router keeps its 18 nm, and takes exactly those
+obstructions off again before the database is written
+(``pad_keepout.tcl``, hooked in as ``PRE_DETAIL_ROUTE_TCL`` and
+``POST_DETAIL_ROUTE_TCL``). The pads on M2 lie inside the rails and are
+left alone. The final stage writes
 ``6_final.odb``, ``6_final.v`` and ``6_final.spef``, and ``make part-gds``
 streams ``6_final.gds``. The fakeram macros have no layout in the platform,
 so their cells stay empty in the GDS, as in a stock ASAP7 block.
@@ -452,7 +467,8 @@ signal wire and routes the block again along the kept guides. That takes
 about as long as the first detailed route. With ``KNN_ECO_ROUTE`` at any
 other value only the changed nets are routed, and a DRT-1231 stop falls
 back to the full route. The stage then runs the flow's final report and GDS
-in the ECO folder, and the views and sign-off read its database.
+in the ECO folder. The post-route round below then starts from its
+database, and the views and sign-off read the round's.
 
 One step is not always enough. On run 3 the scan enable buffer that drives
 the sorter's flops went from BUFx10 to BUFx12 and its pins still reach
@@ -782,10 +798,18 @@ times the result as sign-off does.
 Post-route ECO round
 --------------------
 
-``make top-eco`` ends with a round on the ECO stage's routed database
-(``top_patch.tcl``, in ``build/flow/knn_top/patch``). The views, the
-sign-off and the tests read its database in
-``build/flow/knn_top/patch/results`` (``TOP_VIEWS``).
+Each level ends with a round on its ECO stage's routed database
+(``patch_round.tcl``): ``make part-patch`` in ``build/flow/knn_part/patch``,
+and ``make top-eco`` in ``build/flow/knn_top/patch``. The views, the
+sign-off and the tests read the round's database in ``patch/results``
+(``PART_VIEWS``, ``TOP_VIEWS``).
+
+The flow's last hold repair before the round reads estimates of the wires:
+the partition's runs at global route to a margin of 20 ps, and on the
+partition rebuilt in run record 027 the extraction of the routed database
+read -1.55 ps at FF on ``mbist_fail[5]`` (sign-off -1.0 ps). The partition's
+ECO stage repairs only slew and capacitance, and the top's ECO stage times
+the top differently from sign-off, so neither sees such a path.
 
 The ECO stage's sessions read the top's timing differently from sign-off.
 Own OpenSTA sessions on run 025's routed ECO database, with sign-off's
@@ -815,7 +839,8 @@ ECO stage's reading gave -9.5 ps of hold. With three corners in one session
 hold reads 2 to 4 ps worse than sign-off's one-corner sessions.
 
 The round runs a parasitics-only sign-off run on the ECO stage's database
-(``signoff run signoff/knn_top.toml --only parasitics -D top_odb=...``),
+(``signoff run signoff/knn_top.toml --only parasitics -D top_odb=...``, or
+``signoff/knn_part.toml`` with ``-D part_odb=...``),
 whose SPEF serves all three corners (the extraction has one corner). List
 sessions in shift and mbist mode then write every hold endpoint under
 ``KNN_PATCH_LIST_MARGIN`` (5 ps) at any corner. The route session, in
@@ -828,7 +853,7 @@ functional mode with the three corners:
 - takes hold buffers off the worst setup paths (``eco_unhold.tcl``, as in
   the ECO stage);
 - puts a ``KNN_PATCH_REPEATER`` at the middle of each two-pin net whose
-  load is over the slew limit, or, where the middle lies over a partition,
+  load is over the slew limit, or, where the middle lies over a macro,
   gives the net a wide-wire rule: three times the minimum width on M4 to
   M7 (the kit forbids even multiples of the minimum width there, W.3),
   the minimum on M2 and M3, and twice the spacing. Run 025's three nets over the
@@ -843,7 +868,8 @@ functional mode with the three corners:
 - legalizes the new and resized cells with every other cell held, routes
   globally afresh, puts every unchanged net's
   guides back from the start database (``eco_guides.tcl``), routes in
-  detail and fills, as the ECO stage's third session does.
+  detail with the pads' end keep-outs and fills, as the top's ECO stage's
+  third session does.
 
 Two ways of keeping the unchanged wires did not serve. The global router's
 incremental mode, started before the edits, stopped at the first removed
@@ -913,6 +939,19 @@ with one fault of each kind beside clean neighbours and requires exactly
 those faults; CI runs it. The check does not measure W.4 (a wide wire may
 not span an even number of tracks) or AUX.4 (a wide wire's edge may not
 lie on a track's edge), which the deck does not code either.
+
+``make hold-check-part`` and ``make hold-check-top`` read hold on a
+level's final database (``HOLD_CHECK_PART_DB``, ``HOLD_CHECK_TOP_DB``,
+by default the round's) with sign-off's extraction of it: a parasitics-only
+sign-off run, then one session a mode and corner, nine in all, each reading
+the parasitics and the mode's constraints in sign-off's order
+(``patch_round.tcl`` with ``KNN_PATCH_STEP = check``). Each prints the
+worst setup and hold slack, and the check fails where hold is under
+``KNN_PATCH_CHECK_HOLD`` (0 ps) or a session reports nothing. ``make
+views-part`` and ``make views-top`` collect a level's hand-off views only
+after its check passes. On run record 027's partition (its ECO stage's
+database) the check failed: hold -0.79 ps at FF in func and mbist and
+-1.01 ps in shift on ``mbist_fail[5]``, every other mode and corner met.
 
 ``make ci-flow`` fails on an SDC warning that a name matches nothing in any
 log up to global placement, on an unconstrained endpoint, on a supply pin off

@@ -46,14 +46,39 @@ define hold_check_session
 	  RUN_SCRIPT=$(SCRIPTS)/patch_round.tcl RUN_LOG_NAME_STEM=check_$(subst -,_,$(4)) run > /dev/null 2>&1
 endef
 
-hold-check-part:
-	$(call hold_check,knn_part,$(abspath $(HOLD_CHECK_PART_DB)),$(PART_HOLD_CHECK),signoff/knn_part.toml,part_odb,hold-check-part-session)
+# A level's check runs again when its database, the round's script, the
+# level's configuration or its mode constraints change in content; the
+# stamp 'passed' is written only when it passes.
+# $(1) level, $(2) final database, $(3) folder
+define hold_check_key
+	@mkdir -p $(3)
+	@cat $(2) $(SCRIPTS)/patch_round.tcl $(ROOT)/flow/$(1)/config.mk \
+	  $(foreach mode,$(HOLD_CHECK_MODES),$(ROOT)/constraints/$(1).$(mode).sdc) | sha256sum > $(3)/key.sha.new
+	@if cmp -s $(3)/key.sha.new $(3)/key.sha; then rm $(3)/key.sha.new; else mv $(3)/key.sha.new $(3)/key.sha; rm -f $(3)/passed; fi
+endef
 
-hold-check-top:
-	$(call hold_check,knn_top,$(abspath $(HOLD_CHECK_TOP_DB)),$(TOP_HOLD_CHECK),signoff/knn_top.toml,top_odb,hold-check-top-session)
+hold-check-part: $(PART_HOLD_CHECK)/passed
+	@cat $(PART_HOLD_CHECK)/run/summary.txt; echo "hold-check knn_part: PASS ($(PART_HOLD_CHECK)/run)"
+
+hold-check-top: $(TOP_HOLD_CHECK)/passed
+	@cat $(TOP_HOLD_CHECK)/run/summary.txt; echo "hold-check knn_top: PASS ($(TOP_HOLD_CHECK)/run)"
+
+$(PART_HOLD_CHECK)/key.sha: $(HOLD_CHECK_PART_DB) FORCE
+	$(call hold_check_key,knn_part,$(abspath $(HOLD_CHECK_PART_DB)),$(PART_HOLD_CHECK))
+
+$(TOP_HOLD_CHECK)/key.sha: $(HOLD_CHECK_TOP_DB) FORCE
+	$(call hold_check_key,knn_top,$(abspath $(HOLD_CHECK_TOP_DB)),$(TOP_HOLD_CHECK))
+
+$(PART_HOLD_CHECK)/passed: $(PART_HOLD_CHECK)/key.sha
+	$(call hold_check,knn_part,$(abspath $(HOLD_CHECK_PART_DB)),$(PART_HOLD_CHECK)/run,signoff/knn_part.toml,part_odb,hold-check-part-session)
+	@touch $@
+
+$(TOP_HOLD_CHECK)/passed: $(TOP_HOLD_CHECK)/key.sha
+	$(call hold_check,knn_top,$(abspath $(HOLD_CHECK_TOP_DB)),$(TOP_HOLD_CHECK)/run,signoff/knn_top.toml,top_odb,hold-check-top-session)
+	@touch $@
 
 hold-check-part-session-%:
-	$(call hold_check_session,knn_part,$(PART_PATCH_FLOW),$(PART_HOLD_CHECK),$*)
+	$(call hold_check_session,knn_part,$(PART_PATCH_FLOW),$(PART_HOLD_CHECK)/run,$*)
 
 hold-check-top-session-%:
-	$(call hold_check_session,knn_top,$(TOP_PATCH_FLOW),$(TOP_HOLD_CHECK),$*)
+	$(call hold_check_session,knn_top,$(TOP_PATCH_FLOW),$(TOP_HOLD_CHECK)/run,$*)
