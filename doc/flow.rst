@@ -152,9 +152,13 @@ Every pin is on the south edge, which faces the spine, on M5:
      - ``pr_*``
      - East half
 
-The grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, and the supply
-pins on M6. Each SRAM's M4 stripes join M5 straps at 2.7 um in a macro grid,
-which connects to M6.
+The grid has M1 and M2 rails, M5 straps at 2.7 um and M6 straps at 5.4 um
+(a strap of each net at each pitch), and the supply pins on M6. The rows
+stop at the SRAMs' halos, so a rail between two SRAM columns is fed only
+from the straps that cross it: at 5.4 um a clock buffer at a rail's end
+drew its current through 4.2 um of rail, and the static drop on VSS was
+1.03% against 0.8% (run record 028). Each SRAM's M4 stripes join M5 straps
+at 2.7 um in a macro grid, which connects to M6.
 
 Placement
 ---------

@@ -371,8 +371,8 @@ Pitches are those of one VDD and VSS pair.
 
 .. end handoff_figures grid
 
-A partition has its own rails on M1 and M2 and straps on M5 and M6 every
-5.4 um, with its supply pins on M6. Each SRAM's M4 stripes join M5 straps at
+A partition has its own rails on M1 and M2, straps on M5 every 2.7 um and
+on M6 every 5.4 um, with its supply pins on M6. Each SRAM's M4 stripes join M5 straps at
 2.7 um in a grid over the macro.
 
 The drop analysis assumes flip-chip bumps straight onto M9, with 16 um pads

@@ -324,3 +324,21 @@ only; it is repaired after the tree.
      - 0
      - 0 router markers; no W.3, 146,011 short-edge markers over the whole GDS
      - core 841.536 x 336.960 um
+   * - `028 <028_one_layout_run.rst>`_ a
+     - knn_part
+     - flow with the M3 pad keep-outs and the post-route round, from synthesis in an empty build folder; hold check passes; whole run SIGNOFF FAIL on the static drop (VSS 1.03% against 0.8%); no W.3 or M2/M3 marker over the whole GDS
+     - +9.8 (estimate)
+     - 0
+     - +4.5 at FF (``mbist_fail[9]``)
+     - 0
+     - 0 router markers, 0 in sign-off's windows; 15,284 M1 markers over the whole GDS
+     - 22,711 core
+   * - `028 <028_one_layout_run.rst>`_ b
+     - knn_part
+     - M5 straps every 2.7 um; hold check passes; whole run SIGNOFF PASS (30 checks, drop 0.22%); scan shift, read path and gate-level BIST pass on its netlist; no W.3 or M2/M3 marker over the whole GDS
+     - +13.3
+     - 0
+     - +5.6 at FF (``mbist_fail[7]``)
+     - 0
+     - 0 router markers, 0 in sign-off's windows; 15,178 M1 markers over the whole GDS
+     - 22,711 core

@@ -1999,29 +1999,29 @@ MACRO knn_part
   END VDD
   OBS
     LAYER LVTN ;
-     RECT  2.16 0 186.624 126.689 ;
+     RECT  2.16 0 186.624 126.131 ;
     LAYER LVTP ;
-     RECT  2.16 0 186.624 126.689 ;
+     RECT  2.16 0 186.624 126.131 ;
     LAYER RVTN ;
-     RECT  2.16 0 186.624 126.689 ;
+     RECT  2.16 0 186.624 126.131 ;
     LAYER RVTP ;
-     RECT  2.16 0 186.624 126.689 ;
+     RECT  2.16 0 186.624 126.131 ;
     LAYER SLVTN ;
-     RECT  2.16 0 186.624 126.689 ;
+     RECT  2.16 0 186.624 126.131 ;
     LAYER SLVTP ;
-     RECT  2.16 0 186.624 126.689 ;
+     RECT  2.16 0 186.624 126.131 ;
     LAYER M1 ;
-     RECT  2.16 0 186.624 126.689 ;
+     RECT  2.16 0 186.624 126.131 ;
     LAYER M2 ;
-     RECT  2.16 0 186.624 126.689 ;
+     RECT  2.16 0 186.624 126.131 ;
     LAYER M3 ;
-     RECT  2.16 0 186.624 126.689 ;
+     RECT  2.16 0 186.624 126.131 ;
     LAYER M4 ;
-     RECT  2.16 0 186.624 126.689 ;
+     RECT  2.16 0 186.624 126.131 ;
     LAYER M5 ;
-     RECT  2.16 0 186.624 126.689 ;
+     RECT  2.16 0 186.624 126.131 ;
     LAYER M6 ;
-     RECT  2.16 0 186.624 126.689 ;
+     RECT  2.16 0 186.624 126.131 ;
   END
 END knn_part
 END LIBRARY
