@@ -364,9 +364,14 @@ timing run on its database; one hold endpoint still misses at SS and TT
      - Sign-off's DRC runs the flow's KLayout deck on a fifth of the top's 10 um windows, and the deck codes the M1 to M3 spacing rules so that a marker touching an edge of another length class is dropped. A line end always touches its wire's long sides, so no gap at a short edge is ever reported, and W.3 is looked for only on shapes shorter than 481 nm.
      - high
      - ``make layout-rules`` measures W.3 on M4 to M7 and S.1 to S.6 on M1 to M3 over the whole GDS of each level, by the whole lengths of the facing edges, and fails on any marker; its bad case runs in CI. Every detailed route of both levels runs with a routing obstruction over each of the supply grid's M3 via pads reaching 9 nm past its 34 nm ends, from which the router keeps its 18 nm (``pad_keepout.tcl``); the obstructions come off before the database is written. The M1 markers, at the vias onto cell pins, have no router rule.
-     - Run record 027, rebuilt partition: W.3 none; M3.S.2 1,484 markers (signal M3 21 nm from the 34 nm ends of the supply grid's M3 via pads); M1.S.2, S.4, S.5 and S.6 15,260 markers around the vias onto cell pins (classes that sign-off counts as broken by stock blocks). Rebuilt top, partitions included: W.3 none, M3.S.2 13,527, M1 132,484. Run record 028, partition routed with the pad keep-outs (the flow's routed database): M3.S.2 none, M1.S.2, S.4, S.5 and S.6 15,218
+     - Run record 027, rebuilt partition: W.3 none; M3.S.2 1,484 markers (signal M3 21 nm from the 34 nm ends of the supply grid's M3 via pads); M1.S.2, S.4, S.5 and S.6 15,260 markers around the vias onto cell pins (classes that sign-off counts as broken by stock blocks). Rebuilt top, partitions included: W.3 none, M3.S.2 13,527, M1 132,484. Run record 028, partition routed with the pad keep-outs: no marker on M2 to M7; M1.S.2, S.4, S.5 and S.6 15,178 (open). Not yet run on a top routed with the keep-outs
    * - DR63
      - The partition rebuilt in run record 027 misses output hold at FF on ``mbist_fail[5]`` by 1.0 ps at sign-off, though the flow repairs hold to a margin of 20 ps. The flow's last hold repair runs at global route on the router's wire estimates, and no later stage reads hold: the ECO stage repairs slew and capacitance only and may route every net again. Its views went into the hand-off with the miss.
      - high
      - The partition ends with the post-route round that the top already had (``patch_round.tcl``), timed with sign-off's extraction of the ECO stage's database in sign-off's order, which repairs setup and hold with 10 ps margins and routes again. ``make hold-check-part`` and ``make hold-check-top`` read hold at every mode and corner on the final database with sign-off's extraction of it, one corner a session, and fail under 0 ps; the hand-off views are collected only after the check passes.
-     - Run record 028: the check fails on run record 027's partition (func and mbist -0.79 ps, shift -1.01 ps at FF, ``mbist_fail[5]``)
+     - Run record 028: the check fails on run record 027's partition (func and mbist -0.79 ps, shift -1.01 ps at FF, ``mbist_fail[5]``); on the partition laid out with the round it passes (+5.63 ps at FF, ``mbist_fail[7]``), as does sign-off (SIGNOFF PASS). Not yet run on a top
+   * - DR64
+     - The partition's rows stop at the SRAMs' halos, so a rail between two SRAM columns is fed only from the M5 straps that cross it. With one strap a net every 5.4 um, a BUFx8 of the SRAM clock tree at a rail's end, 4.2 um from the only VSS strap of its channel, dropped 7.18 mV (1.03% against 0.8%).
+     - high
+     - The partition's core grid has M5 straps every 2.7 um a net (``part_pdn.tcl``).
+     - Run record 028: drop 0.217% on each rail with the new grid (1.025% VSS and 0.590% VDD with the old one, on the same flow)

@@ -13,11 +13,13 @@ add what you need to place, power, clock, constrain and test the block.
 Hand-off files
 --------------
 
-The small views of both levels are committed in ``views/``. The
-partition's are written from the routed database that its ECO stage leaves
-in ``build/flow/knn_part/eco/results``, and the top's from the routed
-database that its post-route ECO round leaves in
-``build/flow/knn_top/patch/results``, after its ECO stage.
+The small views of both levels are committed in ``views/``. Each level's
+are written from the routed database that its post-route round leaves, after
+its ECO stage: ``build/flow/knn_part/patch/results`` and
+``build/flow/knn_top/patch/results``. The two levels in ``views/`` are not
+from one build: the partition's are run record 028's, and the top's are
+run record 026's, built on run record 025's partition; the manifest's
+``knn_top`` rows are that build's.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +33,7 @@ database that its post-route ECO round leaves in
    * - ``knn_top_slow.lib``, ``knn_top_typical.lib``, ``knn_top_fast.lib``
      - Timing views at SS, TT and FF
    * - ``knn_part.lef``, ``knn_part_slow.lib``, ``knn_part_typical.lib``, ``knn_part_fast.lib``
-     - The partition's views, on which the top was built and signed off
+     - The partition's views (run record 028; the top's views in this folder were built on an earlier partition)
    * - ``knn_top.func.sdc``, ``knn_top.mbist.sdc``, ``knn_top.shift.sdc``
      - Constraints of the three modes, and the partition's files of the same names
    * - ``knn_top_scan_chains.txt``, ``knn_part_scan_chains.txt``
@@ -69,33 +71,33 @@ and FF. The sign-off extracts its own parasitics for each corner again.
    * - ``knn_part``
      - GDS
      -
-     - ``build/flow/knn_part/eco/results/6_final.gds``
-     - 66,861,184
-     - ``91a2d13cd58a39ce``
+     - ``build/flow/knn_part/patch/results/6_final.gds``
+     - 70,097,164
+     - ``822965b747aac409``
    * - ``knn_part``
      - routed netlist
      -
-     - ``build/flow/knn_part/eco/results/6_final.v``
-     - 10,099,880
-     - ``19e843f794eb256f``
+     - ``build/flow/knn_part/patch/results/6_final.v``
+     - 10,121,229
+     - ``599ee39ca014c95c``
    * - ``knn_part``
      - SPEF
      - SS TT FF
-     - ``build/flow/knn_part/eco/results/6_final.spef``
-     - 68,210,076
-     - ``79e6e280744be735``
+     - ``build/flow/knn_part/patch/results/6_final.spef``
+     - 69,444,752
+     - ``28cc1a5eb8b054ef``
    * - ``knn_part``
      - final database
      -
-     - ``build/flow/knn_part/eco/results/6_final.odb``
-     - 81,997,027
-     - ``71db062ce365e630``
+     - ``build/flow/knn_part/patch/results/6_final.odb``
+     - 88,650,225
+     - ``edf884fd3e1890b3``
    * - ``knn_part``
      - DEF
      -
-     - ``build/flow/knn_part/eco/results/6_final.def``
-     - 54,679,339
-     - ``1bdd54dfbed0a7c8``
+     - ``build/flow/knn_part/patch/results/6_final.def``
+     - 58,022,753
+     - ``6f3a5afe4ba01529``
    * - ``knn_top``
      - GDS
      -
@@ -701,7 +703,7 @@ lockup latches add no shift cycle.
      - ``knn_part`` chain 0
      - ``core_clk``
      - 1,095
-     - 19
+     - 20
    * - 9, 13, 17, 21, 25, 29, 33, 37
      - ``knn_part`` chain 1
      - ``core_clk``
@@ -716,7 +718,7 @@ lockup latches add no shift cycle.
      - ``knn_part`` chain 3
      - ``core_clk``
      - 1,094
-     - 13
+     - 12
 
 The longest chain has 1,095 flops, so a full load takes 1,095 shift cycles. The partition chains are linked through 32 top port pairs.
 
@@ -829,10 +831,9 @@ What was checked
 The tables below are generated (``make handoff-figures``) from the
 partition's whole run on run record 025's build (SIGNOFF PASS, its SRAM
 figures estimates) and run record 026's whole run of the top (SIGNOFF
-FAIL). The partition views in this folder now come from run record 027's
-rebuild, whose whole run gives SIGNOFF OPEN (output hold at FF -1.0 ps on
-``mbist_fail[5]``); the tables were not generated again, because the top
-has no whole run on that build yet.
+FAIL); they were not generated again, because the top has no whole run on
+the current partition. The current partition's own whole run (run record
+028) gives SIGNOFF PASS with 30 checks.
 
 .. begin handoff_figures checks
 
@@ -1039,16 +1040,15 @@ Open items
   timing (top setup -81.63 ps on port budgets, shift hold at FF -0.12 ps).
   The top's views in this folder are those of that build, not of release
   1.0.
-* Run record 027 rebuilt the partition in an empty build folder: another
-  layout, whose views replace run record 025's, SIGNOFF OPEN on a 1.0 ps
-  output hold miss at FF. Over the whole GDS (``make layout-rules``) it has
-  1,484 M3.S.2 markers, signal M3 21 nm from the 34 nm ends of the supply
-  grid's M3 via pads against 25 nm, and 15,260 M1 markers around the vias
-  onto cell pins; sign-off's deck does not report these gaps at short
-  edges. The top rebuilt on it, with a wide-wire rule of three times the
-  minimum width, breaks W.3 nowhere on the die and has 13,527 M3.S.2 and
-  132,484 M1 markers, the partitions' copies included; it has not yet been
-  through sign-off.
+* The partition of run record 028 gives SIGNOFF PASS, and over its whole
+  GDS (``make layout-rules``) has no W.3 marker and none on M2 or M3; it has
+  15,178 M1 markers around the vias onto cell pins, in classes that
+  sign-off counts as broken by stock blocks. The top has not been laid out
+  on it. The last top layout that finished (run record 027, on an earlier
+  partition) breaks W.3 nowhere on the die and has 13,527 M3.S.2 markers
+  (signal M3 21 nm from the 34 nm ends of the supply grid's M3 via pads,
+  against 25 nm) and 132,484 M1 markers, the partitions' copies included;
+  it has not been through sign-off.
 * The SRAMs are abstracts without layout or a slow and fast view (see
   `Hand-off files`_).
 * Capture (``scan_mode`` 1, ``scan_en`` 0) has no mode file, so sign-off has

@@ -28,47 +28,50 @@ Release 1.0 is the build described below (section Release 1.0): both
 levels rebuilt by `make signoff` from an empty build folder, with the
 `signoff run --release` of each level. Neither level is signed off in it.
 
-`knn_part` is **not signed off** in its current build. Rebuilt from
-synthesis in an empty build folder (runs/027), the committed flow gave a
-layout other than run record 025's, and its whole `signoff run
-signoff/knn_part.toml` gives SIGNOFF OPEN: 29 checks pass, and output hold
-at FF misses by 1.0 ps on one port (`mbist_fail[5]`), which stands in
-`signoff/pending`. Run record 025's build of the same flow gave SIGNOFF
-PASS and recorded runs/signoff.csv; the rebuild's figures lie within its
-2% (`record` 19 of 19). The SRAM's setup and hold checks carry the
-specification's 10% derate (55 ps each). `fakeram_256x64` has a typical
-view only, so every figure that ends at an SRAM pin, the partition's setup
-slack among them, is an estimate. In release 1.0 the partition missed data
-slew at FF on 7 pins by up to 3.6 ps.
+`knn_part` is **signed off**: laid out from synthesis in an empty build
+folder on the flow of commit 5852261 (runs/028), its whole `signoff run
+signoff/knn_part.toml` gives SIGNOFF PASS with 30 checks, and `make
+hold-check-part`, the scan shift simulation, the SRAM read path check and
+the gate-level BIST pass on its netlist. Its views are in views/. The
+SRAM's setup and hold checks carry the specification's 10% derate (55 ps
+each). `fakeram_256x64` has a typical view only, so every figure that ends
+at an SRAM pin is an estimate. runs/signoff.csv holds run record 025's
+recorded figures; this build is within 2% of them (`record` 19 of 19).
 
 Sign-off's DRC samples a fifth of a large die's windows, and its deck
 cannot report a gap at a short edge on M1 to M3, so `make layout-rules`
-measures those rules and W.3 over the whole GDS. On the rebuilt partition
-it finds no W.3 marker, 1,484 M3.S.2 markers (signal M3 21 nm from the ends
-of the supply grid's M3 via pads, against 25 nm) and 15,260 M1 markers
-around the vias onto cell pins, classes that sign-off counts as broken by
-stock blocks. These are open misses; the router has no rule for them yet.
+measures those rules and W.3 over the whole GDS. On the partition it finds
+no W.3 marker and none on M2 or M3, and 15,178 M1 markers around the vias
+onto cell pins, classes that sign-off counts as broken by stock blocks. The
+check fails on them: an open miss.
 
-The top is **not signed off**. Its committed views and the figures below
-are run record 026's build, on run record 025's partition. Its rebuild on
-the rebuilt partition (runs/027), whose post-route round widens nets three
-times the minimum width, is routed with 0 violations and its GDS breaks W.3
-nowhere on the die; it has not yet been through sign-off, so the figures
-below are not its own. On the
-partition with the SRAM check derate, its ECO stage is now followed by a post-route round timed as
-sign-off times it (runs/026): sign-off's own extraction, the constraints
-read in sign-off's order, sign-off's net names and the clock gate cells
-without the condition that hides registers in shift mode. Sign-off's
-timing run on its database meets setup in every mode and corner (worst
-register path +8.8 ps at SS; `res_ready` into the collector +24.5 ps, was
--33.5 ps), data slew (worst 316.7 ps, no pin over 320 ps), shift hold,
-clock slew and port skew. One hold endpoint misses: `scan_in[39]` into
-`u_part7/scan_in[3]`, -26.96 ps at SS and -10.31 ps at TT in func and
-mbist, which the round's hold repair read as met on a placement estimate
-of the port net. Flat timing across the levels misses setup on port
+The top is **not signed off**, and has not been laid out on the current
+flow or partition. Its layout on the flow of commit 5852261 did not finish
+(runs/028). Its committed views and the figures below are run record 026's
+build (flow of commit 1348780, on run record 025's partition), so the two
+levels in views/ are not from one build. The last top layout that finished
+is run record 027's (flow of commit 026ca0c, on run record 027's
+partition): no W.3 marker over its whole GDS, but 13,527 M3.S.2 markers
+(signal M3 21 nm from the ends of the supply grid's M3 via pads, against 25
+nm) and 132,484 M1 markers, and no sign-off run. The flow now ends keep-outs
+at those pads in every detailed route (they cleared every M3.S.2 marker of
+the partition) and checks hold at every mode and corner on each level's
+final database with sign-off's extraction (`make hold-check-top`); neither
+has run on a top. Run record 026's build: its ECO stage is followed by a
+post-route round timed as sign-off times it: sign-off's own extraction,
+the constraints read in sign-off's order, sign-off's net names and the
+clock gate cells without the condition that hides registers in shift
+mode. Sign-off's timing run on its database meets setup in every mode and
+corner (worst register path +8.8 ps at SS), data slew (worst 316.7 ps),
+shift hold, clock slew and port skew. One hold endpoint misses:
+`scan_in[39]` into `u_part7/scan_in[3]`, -26.96 ps at SS and -10.31 ps at
+TT in func and mbist. Flat timing across the levels misses setup on port
 budgets that it counts from both levels' mean clock arrival, and one shift
-hold at FF by 0.12 ps. Its whole `signoff run` gives SIGNOFF FAIL with 26 checks passed, among them LVS, routing, clocks, crossings, power, ir, gatesim and mutants, and `levels` on its items (the partition's own run judged its GDS), so the top's power counts the partitions again (523.4 mW, drop 1.308% VDD, 1.247% VSS). It fails DRC on 2 markers of an M4 width rule (M4.W.3) where the round widened a net across a partition to twice the minimum width (the deck ran on 595 of 2,975 windows, so the other widened segments, on M5 too, went unread), and `electrical` and `levels` only on pending rows that the run found empty (removed since). Every miss stands in
-`signoff/pending` with its figure.
+hold at FF by 0.12 ps. Its whole `signoff run` gives SIGNOFF FAIL with 26
+checks passed, among them LVS, routing, clocks, crossings, power, ir,
+gatesim and mutants; it fails DRC on 2 markers of M4.W.3 where its round
+widened a net across a partition to twice the minimum width (the round now
+uses three times). Every miss stands in `signoff/pending` with its figure.
 
 **RTL freeze** is declared as of commit 63ffd0b's RTL. Since then one
 change has a report as its reason: the top's spine stage for the BIST fail
@@ -95,19 +98,19 @@ which adds no cycle to a BIST run. The outlines at freeze are:
 | Dispatch queue depth | smallest with 5% rate margin | 4 entries | runs/006 |
 | `knn_part` outline | | die 188.784 x 127.440 um, core 184.464 x 123.120 um | runs/009 |
 | `knn_part` utilization, routed | 53% at the outline | 53.7% | runs/012 |
-| `knn_part` sign-off | SIGNOFF PASS | rebuilt in an empty build folder: SIGNOFF OPEN, 29 checks pass, output hold at FF open (-1.0 ps); run 025's build of the same flow: SIGNOFF PASS, recorded (estimate at the SRAM pins); release 1.0: SIGNOFF FAIL on data slew at FF | runs/027, runs/025, runs/023 |
-| `knn_part` setup / hold, routed, all modes and corners | 0 ps | +11.15 ps at SS, crossbar read register into an SRAM address pin (estimate) / -1.0 ps at FF in shift, -0.8 ps in func and mbist, `mbist_fail[5]` output (register paths +9.62 ps); run 025: +12.59 ps / +2.61 ps | runs/027, runs/025 |
-| `knn_part` search step after the tree / routed | 0 ps | run 025's build: +22.67 ps / +12.91 ps, read registers into SRAM address pins (estimates); not read on the rebuild | runs/025 |
-| `knn_part` static IR drop | at most 0.8% | 0.696% VSS, 0.587% VDD (run 025: 0.590%, 0.583%; release 1.0: 0.746%, 0.507%) | runs/027 |
-| `knn_part` DRC (50 of 247 windows), LVS, router markers | none | 0, pass, 0 | runs/027 |
-| `knn_part` clock slew at TT, data slew | 60 ps, 320 ps | 45.82 ps; 299.0 ps at SS, none over (run 025: 55.08 ps, 296.8 ps; release 1.0: 59.55 ps, 7 pins over at FF, worst 323.6 ps) | runs/027 |
-| `knn_part` scan chains | 4 of at most 2,000 flops | 1,094 to 1,095, 42 lockup latches; shift simulation passes on run 025's signed-off netlist (4,378 flops), not run on the rebuild | runs/008, runs/025 |
-| `knn_part` SRAM read path | read register behind buffers only, shared by BIST | 640 of 640 bits on run 025's netlist, not run on the rebuild | runs/025, `make signoff-read-path` |
-| `knn_part` gate-level BIST, clean and one stuck bit per macro | each faulty macro's bit alone, 30,000 cycles | 11 runs pass, 5,125 cycles on run 025's netlist, not run on the rebuild | runs/025, `make bist-gate-part` |
+| `knn_part` sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (estimates at the SRAM pins); run 025's build: SIGNOFF PASS, recorded; release 1.0: SIGNOFF FAIL on data slew at FF | runs/028, runs/025, runs/023 |
+| `knn_part` setup / hold, routed, all modes and corners | 0 ps | +13.35 ps at SS (`u_ring_ctrl/entry_q[2][64]` to `g_ring[8].first_q[2]`) / +5.63 ps at FF, `mbist_fail[7]` output (register paths +13.18 ps); `make hold-check-part` with sign-off's extraction: +5.63 ps at FF, pass in all nine modes and corners | runs/028 |
+| `knn_part` search step after the tree / routed | 0 ps | run 025's build: +22.67 ps / +12.91 ps, read registers into SRAM address pins (estimates); not read on the current build | runs/025 |
+| `knn_part` static IR drop | at most 0.8% | 0.217% VDD, 0.217% VSS (run 025: 0.583%, 0.590%; the same flow with M5 straps every 5.4 um, runs/028 a: 0.590%, 1.025%) | runs/028 |
+| `knn_part` DRC (50 of 247 windows), LVS, router markers | none | 0, pass, 0 | runs/028 |
+| `knn_part` clock slew at TT, data slew, port skew | 60 ps, 320 ps, 50 ps | 47.04 ps; 318.2 ps at SS, none over; 48.57 ps at SS (run 025: 55.08 ps, 296.8 ps, 41.85 ps) | runs/028 |
+| `knn_part` scan chains | 4 of at most 2,000 flops | 1,094 to 1,095, 42 lockup latches; shift simulation passes on the current netlist (4,378 flops) | runs/008, runs/028 |
+| `knn_part` SRAM read path | read register behind buffers only, shared by BIST | 640 of 640 bits on the current netlist; the bad copy fails | runs/028, `make signoff-read-path` |
+| `knn_part` gate-level BIST, clean and one stuck bit per macro | each faulty macro's bit alone, 30,000 cycles | 11 runs pass, 5,125 cycles on the current netlist | runs/028, `make bist-gate-part` |
 | `knn_top` outline | about 2.5:1 | die 845.856 x 341.280 um, core 841.536 x 336.960 um | runs/011 |
 | `knn_top` layout | routed, signed off | post-route ECO round on the partition with the SRAM check derate (runs/026): routed with 0 violations, GDS written; whole run SIGNOFF FAIL with 26 checks passed (LVS, routing, clocks, crossings, power, ir, gatesim, mutants and the rest); failed DRC (2 markers of M4.W.3, the round's wider rule), `record`, and `electrical` and `levels` on stale pending rows (their items pass); open: hold -26.96 ps at SS and -10.31 ps at TT (`scan_in[39]` into `u_part7/scan_in[3]`; FF +2.59 ps). Setup met (worst register path +8.8 ps at SS), data slew worst 316.7 ps, shift hold +6.19 ps at FF, clock slew 52.1 ps at TT, port skew 36.7 ps. Run 025: setup -33.5 ps, hold -26.7 ps, 3 slew pins. Release 1.0: setup -48.9 ps, hold met, clock slew 77.4 ps; `--release` SIGNOFF FAIL with 27 checks passed | runs/026, runs/025, runs/023, signoff/pending |
 | `knn_top` static IR drop | at most 2.2% | 1.308% VDD, 1.247% VSS with the partitions at their own runs' power (523.4 mW); with the partition's own 0.583% and 0.590% the two levels add up to 1.891% and 1.837% against 3% | runs/026 |
-| Layout rules over the whole die: W.3 on M4 to M7, spaces at short edges on M1 to M3 | no marker | `knn_part`: W.3 none; M3.S.2 1,484 (21 nm from the supply grid's via pad ends, against 25 nm); M1.S.2, S.4, S.5, S.6 15,260 around the vias onto cell pins (classes sign-off counts as stock). `knn_top` rebuilt (partitions included): W.3 none; M3.S.2 13,527; M1 132,484 | runs/027, `make layout-rules` |
+| Layout rules over the whole die: W.3 on M4 to M7, spaces at short edges on M1 to M3 | no marker | `knn_part`: none on M2 to M7; M1.S.2, S.4, S.5, S.6 15,178 around the vias onto cell pins (classes sign-off counts as stock). `knn_top`, last finished layout (runs/027, partitions included): W.3 none; M3.S.2 13,527; M1 132,484 | runs/028, runs/027, `make layout-rules` |
 | Four-state reset simulation | no unknown control output | pass | `make reset-check` |
 | Flat timing across both levels, sign-off parasitics | 0 ps | setup at SS top -81.63 ps (7 endpoints, `pt_valid` into the ingress head gate's enable; the flat sessions count port budgets from both levels' mean), partition to top +16.62 ps, top to partition +35.66 ps, partition +26.91 ps, partition SRAM paths +12.59 ps (estimate); hold at FF top to partition +2.01 ps, top +6.19 ps, met at SS; shift hold at FF top -0.12 ps (1, `res_ready` into `u_collect/stream_open`). Run 025: top -123.29 ps, hold at FF top to partition -8.17 ps | runs/026 |
 | Partition's worst hold at FF in flat timing | 0 ps | +13.26 ps (registers), +13.23 ps (SRAM paths, estimate) | runs/026 |
@@ -118,9 +121,9 @@ which adds no cycle to a BIST run. The outlines at freeze are:
 | Gate-level BIST of the routed top over AHB-Lite | each faulty macro's bit alone, 30,000 cycles | clean and 10 fault runs pass, 5,141 cycles; swapped-bit copy and a 1,000-cycle limit rejected | runs/026, `make signoff-bist` |
 
 The partition figures are from the whole `signoff run
-signoff/knn_part.toml` on the partition rebuilt in run record 027 (SIGNOFF
-OPEN); runs/signoff.csv holds run record 025's recorded figures, since a
-run records only on a pass. Figures marked as
+signoff/knn_part.toml` on the partition of run record 028 (SIGNOFF PASS);
+runs/signoff.csv holds run record 025's recorded figures, which that run
+did not record again. The top's figures are run record 026's. Figures marked as
 estimates rest on the typical view of `fakeram_256x64`, its only view, with
 10% derates on its delays and on its setup and hold checks.
 
@@ -187,7 +190,11 @@ Only `SIGNOFF PASS` from a full `signoff run` counts as signed off.
     make ci            # what CI runs: make test, knn_part through global placement with
                        # its scan chains, early sign-off of both levels, floorplan checks
     make part-eco      # knn_part to GDS: synthesis to routing, then the ECO stage
-    make part-abstract # LEF and Liberty views of the routed knn_part, one session a corner
+    make part-patch    # the post-route round on knn_part, timed with sign-off's extraction,
+                       # whose result the views and the sign-off read
+    make part-abstract # LEF and Liberty views of knn_part's round, one session a corner
+    make hold-check    # hold at every mode and corner on each level's final database,
+                       # with sign-off's extraction; views-part and views-top wait for it
     make top-gds       # knn_top to GDS on the partition's views
     make top-eco       # the ECO stage on the routed top, then a post-route round timed
                        # with sign-off's extraction, whose result the views and the
