@@ -29,7 +29,7 @@ Partition a (flow of bbe52eb)
 Synthesis to the ECO stage in 46 minutes on 14 threads; detailed route
 0 violations in 20 minutes; the ECO stage found no pin over a limit and
 handed the database on. The post-route round, timed with sign-off's
-extraction:
+extraction (lines shortened):
 
 .. code-block:: text
 
@@ -167,8 +167,10 @@ The top
 
 On partition a, the top's flow ran from synthesis to its detailed route
 (first pass 11,794 violations) and was stopped when that partition failed
-its drop. On partition b it started again from synthesis; it had reached
-its detailed route when this record was written, and its ECO stage, its
+its drop. On partition b it started again from synthesis: global route
+without overflow, detailed route from 11,610 violations after the first
+pass to 0 in 58 minutes on 11 threads; it was in its final report stage
+when this record was written, and its ECO stage, its
 post-route round, ``make hold-check-top``, ``make layout-rules-top``, its
 sign-off, flat timing, scan and BIST were not run. The committed top views
 remain run record 026's build on run record 025's partition.
